@@ -1,0 +1,427 @@
+Data timing predictor: specification
+====================================
+
+The data timing predictor (``dtp``) resamples the eight data tracks of a linear tape read channel at the symbol
+timing that the servo bands predict. Two servo channels time the stripe bursts of the servo bands at the band edges,
+and a model unit turns the burst intervals into one phase increment for every track and a buffer offset for each
+track. Each track's 8-bit ADC samples wait in a deskew buffer until the prediction for their time has arrived. A
+polyphase interpolator per track resamples the buffer at the predicted phase, and a slow decision-directed trim loop
+per track corrects the phase. An APB3 register file holds the gains, track offsets and servo geometry, and a small
+controller owns the ck_data root clock gate and the reset synchronizers.
+
+The block is implemented flat in IHP SG13G2 as one level, ``dtp``. Ports and registers are specified in
+:doc:`interface`, the rules for the chip in :doc:`integration`.
+
+Units
+-----
+
+============================  ==========  ===================  ==================================================
+Module                        Instances   Clock                Function
+============================  ==========  ===================  ==================================================
+``dtp_servo_channel``         2           ck_servo             matched filter, stripe detection, burst framing
+``dtp_model``                 1           ck_servo             velocity and tilt fit, offsets, position and velocity
+``dtp_ff_mailbox``            1           ck_servo, ck_data    two-bank transfer of the predictions
+``dtp_track``                 8           ck_data (gated)      deskew buffer, phase accumulator, interpolator, trim
+``dtp_deskew``                1 a track   ck_data (gated)      ADC register, write packer, SRAM, read sequencer
+``dtp_interp``                1 a track   ck_data (gated)      ``TAPS``-tap, 32-phase polyphase interpolator
+``dtp_trim``                  1 a track   ck_data (gated)      slicer, timing error detector, PI filter
+``dtp_regs``                  1           pclk                 APB3 slave, staging and committed configuration,
+                                                               status capture
+``dtp_cfg_rx``                2           ck_servo, ck_data    receiving side of the configuration crossing
+``dtp_status_tx``             2           ck_servo, ck_data    sending side of the status crossing
+``dtp_ctrl``                  1           all                  root clock gate, reset synchronizers and reset tree
+``dtp_sram_2p``               1 a track   ck_data (gated)      wrapper of RM_IHPSG13_2P_256x16_c2_bm_bist
+``dtp_clock_gate``            many        any                  wrapper of sg13g2_slgcp_1
+``dtp_sync``                  many        any                  two-flop synchronizer
+``dtp_reset_sync``            many        any                  reset synchronizer and reset tree stage
+============================  ==========  ===================  ==================================================
+
+Number formats
+--------------
+
+All samples are signed two's complement. Shifts written ``>>>`` are arithmetic and round towards minus infinity.
+``clamp(v, lo, hi)`` limits ``v`` to the closed range. A product is formed at full width before any shift.
+
+=====================  ===========  =========================================================================
+Quantity               Width        Meaning
+=====================  ===========  =========================================================================
+ADC sample ``x``       8, signed    one sample of one track
+Increment ``INC``      18, unsigned samples advanced per output, 16 fraction bits; always 0x10000 to 0x1FFFF
+Read position ``R``    26           10 integer bits ``Ri`` (modulo 1024) and 16 fraction bits ``Rf``
+Write count ``W``      10           number of samples written since the track's start, modulo 1024
+Offset ``OFF``         9, unsigned  buffer offset in samples, 16 to 448
+Lag                    10, signed   ``W - Ri - TAPS`` modulo 1024, read as a signed number
+Correction ``corr``    16, signed   trim loop correction in units of 2^-16 sample
+Servo sample ``s``     8, signed    one sample of one servo channel
+=====================  ===========  =========================================================================
+
+Data path
+---------
+
+Deskew buffer
+~~~~~~~~~~~~~
+
+Each track registers its ADC byte and ``adc_valid`` in a plain flip-flop at the west edge in every cycle, with no
+logic in front. A registered sample with its valid bit set is written at position ``W`` and ``W`` then increments.
+The packer holds a sample at an even position and writes the word {odd sample in bits 15:8, even sample in 7:0} at
+address ``W[8:1]`` on port A in the cycle after the odd sample is registered, so the buffer holds 512 samples.
+
+Port B reads one word a cycle at most. Its address comes from a register, and each bit of ``B_DOUT`` is captured in
+the following cycle by a flip-flop with no logic in front. The read sequencer fetches words in order into a window
+queue of eight samples that starts at ``Ri``. A word is fetched only if both its samples were written in an earlier
+cycle, so port B never reads the word that port A writes in the same cycle (``dtp_sram_2p`` asserts this).
+
+Start and release
+~~~~~~~~~~~~~~~~~
+
+A track starts when its reset ends: ``W = 0``, ``R = 0``, the queue is empty and the trim loop is cleared. Samples are
+written from the first valid sample on. The track is *active* once it has loaded a configuration since its reset
+(``dtp_cfg_rx``), has loaded a valid prediction bank since its reset, and its enable bit in ``TRACK_ENABLE`` is set.
+
+An output is *released* in a cycle exactly when the track is active, ``lag >= OFF`` and the queue holds the
+``TAPS`` samples ``Ri`` to ``Ri + TAPS - 1``. The window's newest sample then lies at or behind ``W - OFF``, so every
+sample has waited in the buffer for at least ``OFF`` sample periods. On a release:
+
+* the window and the phase ``p = Rf[15:11]`` are loaded into the interpolator's input register;
+* ``R`` becomes ``R + clamp(INC - corr, 0, 0x1FFFF)``, and the queue drops the samples below the new ``Ri``.
+
+At ``INC`` = 1.0, with ADC samples in every cycle and ``corr`` = 0, the lag reaches ``OFF`` and stays there, and the
+track releases one output a cycle. That gives eight outputs a ck_data cycle over the block. With a larger ``INC`` a
+track releases ``1/INC`` outputs a cycle on average, and at every release ``OFF <= lag < OFF + 2``.
+
+A new offset from the model changes only the release rule. ``R`` never jumps in a running track, so no symbol is
+sent twice or skipped. A larger offset stops releases until the lag has grown to it, and a smaller one leaves the lag
+as it is until the increment or the trim loop moves it. ``R`` is set from the offset only at an overrun restart.
+
+Overrun
+~~~~~~~
+
+The usable lag range is 16 to 480 samples. Its lower margin covers the packer, the read latency and the queue, its
+upper margin of 32 samples the queue's prefetch and the window. The model clamps every offset to 16..448, so an offset
+plus the largest trim excursion stays inside the range. If the lag exceeds 480, the track restarts at once:
+``R = W - OFF - TAPS`` with fraction 0, the queue is flushed and refetched at two samples a cycle, and the trim loop is
+cleared. The restart is reported as an overrun of the track in ``STATUS`` when the track was active, and happens
+silently while it was not, so that an idle track's read position follows its writes.
+
+Interpolator
+~~~~~~~~~~~~
+
+``TAPS`` (planned 4, allowed 3 to 6) is a parameter of ``dtp_interp`` and ``dtp_track``, fixed at the top. The output
+for window ``x[0..TAPS-1]`` and phase ``p`` is::
+
+    acc = sum over j of c[p][j] * x[j]
+    y   = clamp((acc + 128) >>> 8, -128, 127)
+
+The coefficients are the Lagrange weights of the nodes 0 to ``TAPS - 1`` at ``t = floor((TAPS - 1) / 2) + p / 32``,
+scaled by 256 and rounded to the nearest integer (halves away from zero), signed 10 bits. ``rtl/dtp_coef_pkg.sv`` is
+generated from them by ``model/gen_coef.py``. At phase 0 the weights are 256 at node ``floor((TAPS - 1) / 2)`` and 0
+elsewhere, so ``y`` equals that sample.
+
+============  ===========================================================================
+Edge          Register loaded
+============  ===========================================================================
+E1            interpolator input register: window, phase, valid (the release edge)
+E2            products ``c[p][j] * x[j]``
+E3            ``y``, which is the ``det_data`` byte of the track, with ``det_valid``
+============  ===========================================================================
+
+``det_data`` holds its value while ``det_valid`` is low. ``det_valid`` is high for exactly one cycle per output.
+
+Trim loop
+~~~~~~~~~
+
+The trim loop is a Mueller and Mueller timing recovery loop on the track's own outputs. For output ``n``, with the
+decision ``d = +1`` for ``y >= 0`` and ``-1`` otherwise::
+
+    e      = d[n] * y[n-1] - d[n-1] * y[n]            (no update for the first output after a start)
+    prop   = (e * KP) >>> 4
+    integ  = clamp(integ + ((e * KI) >>> 8), -16384, 16383)
+    corr   = clamp(prop + integ, -16384, 16383)
+
+``KP`` and ``KI`` are the track's ``TRIM_GAIN`` fields. With both at 0 the loop is open and ``corr`` stays 0.
+
+============  ===========================================================================
+Edge          Register loaded (output ``n`` released at E1)
+============  ===========================================================================
+E4            slicer: ``y[n]``, ``d[n]`` and the previous output's ``y``, ``d``
+E5            timing error ``e``
+E6            ``prop`` and ``integ``
+E7            ``corr``
+E8            ``R``, at the next release: the first phase update that includes output ``n``
+============  ===========================================================================
+
+The loop's latency from the interpolator's input register (E1) to the phase update is 7 ck_data cycles, within the
+limit of 8. Every stage closes in one period, since the latency is fixed by loop stability. A release uses the
+``corr`` that stands at its edge. While a track releases in every cycle, output ``m`` is therefore interpolated at::
+
+    R[m+1] = R[m] + clamp(INC - c[m-7], 0, 0x1FFFF)          (c[j] = corr after output j, 0 before output 0)
+
+Servo path
+----------
+
+Servo channel
+~~~~~~~~~~~~~
+
+Channel ``c`` takes ``servo_data[8c+7:8c]`` in the cycles in which ``servo_strobe`` is high. Both are registered at
+the west edge with no logic in front. Samples are numbered ``n = 0, 1, ...`` from the channel's reset, and the sample
+time ``T[n]`` is ``n`` modulo 2^16. The matched filter is::
+
+    f[n] = s[n] + 2 s[n-1] + 3 s[n-2] + 4 s[n-3] + 4 s[n-4] + 3 s[n-5] + 2 s[n-6] + s[n-7]      (13 bits, signed)
+
+with samples before ``n = 0`` taken as 0. When sample ``n`` has been filtered, a stripe is detected at ``n - 1`` if
+``f[n-1] > SERVO_THRESH``, ``f[n-1] >= f[n-2]`` and ``f[n-1] > f[n]``. Its time is ``T[n-1]``.
+
+Stripes form bursts A, B, C and D of ``BURST_LEN`` stripes each (a length of 0 counts as 1), and the four bursts form
+a frame. A burst's time is that of its first stripe. If a stripe other than the first of its burst follows the
+previous stripe by more than ``GAP_MAX`` samples, the channel reports a framing error and takes that stripe as the
+first of a new burst A. After the last stripe of burst D the channel delivers the frame::
+
+    TA = time of A       AB = time of B - time of A       AC = time of C - time of A       (16 bits, modulo 2^16)
+
+Model
+~~~~~
+
+The model keeps the latest frame of each channel. When both channels have delivered a frame since its last fit, it
+fits them. A channel that delivers a second frame before the other has delivered one replaces its first, and the
+framing error bit is set. The fit is::
+
+    ACS   = AC0 + AC1                                 (17 bits)
+    ABS   = AB0 + AB1                                 (17 bits)
+    skew  = TA1 - TA0                                 (16 bits, modulo 2^16, signed)
+    INC   = clamp((RATE * ACS) >> 17, 0x10000, 0x1FFFF)
+    OFF_k = clamp(OFFSET_BASE + TRACK_OFFSET_k + ((TILT_COEF_k * skew) >>> 8), 16, 448)
+    POS   = (ABS * 65536) / ACS                       (0xFFFF if ACS = 0 or the quotient exceeds 0xFFFF)
+    VEL   = VEL_K / ACS                               (likewise)
+
+The increment is the burst interval times the data-rate constant, and the offsets are formed by multiplication, so
+the feedforward path has no division. ``INC`` and the eight offsets are written to the idle bank of the mailbox,
+which is then published (below). A clamp of ``INC`` or of an offset sets a sticky status bit. Two sequential dividers
+form ``POS`` and ``VEL`` off the feedforward path. When both are done, ``pos_data`` becomes ``{VEL, POS}`` with
+``pos_valid`` high for one cycle, and the fit count increments. ``pos_data`` holds between fits.
+
+When a configuration commit reaches ck_servo, the model recomputes ``INC`` and the offsets from its last fit with the
+new configuration and publishes them at once. This lets the drive controller change ``RATE`` while ck_data is stopped
+and restart with a bank that already uses it. ``STATUS.PUBLISHED`` reads 1 once that bank is published. Before the
+first fit there is nothing to republish, and the bank stays invalid. A commit that arrives during a fit is applied
+after it. Position and velocity are not sent for a republished bank.
+
+Mailbox
+~~~~~~~
+
+The mailbox has two banks, each holding a valid bit, ``INC`` and eight offsets. ``por_n`` clears both valid bits. The
+model writes the idle bank (the one that the select does not name), sets its valid bit and then toggles the select.
+It never waits for ck_data, so a stopped ck_data loses no servo frame. A bank is only written while the select names
+the other bank, and at least one fit (more than 20 ck_servo cycles) passes between two toggles.
+
+On ck_data the select passes a ``dtp_sync``. The receiver loads a bank when the synchronized select changes, and once
+after each ck_data reset, three cycles after the reset ends (the synchronizer has then settled), whatever the select's
+value. It loads only a bank whose valid bit is set. A load copies ``INC`` and the offsets into the receiver's
+registers and pulses a load strobe to all tracks, which take them into their own registers in the next cycle.
+
+Feedforward latency
+~~~~~~~~~~~~~~~~~~~
+
+The reference point is the ck_servo edge that registers the sample at which the last stripe of burst D peaks, for the
+channel whose frame completes a fit (the later one), with ``servo_strobe`` high in every cycle.
+
+=================================================  ==========  ===============
+Step                                               Cycles      Clock
+=================================================  ==========  ===============
+matched filter (two stages)                        2           ck_servo
+next sample filtered and the peak decided          2           ck_servo
+burst framing, frame delivered                     1           ck_servo
+model: pairing, sums, product, clamp               4           ck_servo
+model: eight offsets, one a cycle, two stages      9           ck_servo
+mailbox: valid bit, select toggled                 2           ck_servo
+**servo side**                                     **20**      limit 40
+synchronizer                                       2           ck_data
+receiver registers                                 1           ck_data
+track registers                                    1           ck_data
+phase accumulator at the next release              1           ck_data
+**data side**                                      **5**       limit 6
+=================================================  ==========  ===============
+
+The table gives the plan. Any stage may take more cycles if the servo side stays within 32 and the data side within
+6. A project script measures both on RTL and netlists.
+
+Configuration crossing
+----------------------
+
+Software writes the staging registers in pclk. A write of 1 to ``COMMIT`` copies the whole staging set to the
+committed copy and toggles a commit bit towards each destination (ck_servo and ck_data). The committed copy stays
+frozen until every destination has acknowledged. A destination in reset counts as having acknowledged. A further
+``COMMIT`` write is held with ``pready`` low until then, and is carried out when the last acknowledgement arrives.
+Writes to the staging registers are never held.
+
+Each destination has a ``dtp_cfg_rx``. When its synchronized commit bit changes, it loads its part of the committed
+copy into its shadow register, and returns the commit bit's value as its acknowledge once it has applied the load.
+ck_data applies the load at once. ck_servo applies it when the model has republished its bank.
+
+When a destination's reset ends, its synchronizer first settles for three cycles. The destination then takes the
+commit bit's value as seen without loading, acknowledges it, and raises a request level. pclk answers a rising request
+by toggling that destination's commit bit again with the committed copy unchanged, and only this answer (or a later
+commit) loads the shadow. The request falls with the load. Half-written staging registers never reach a destination
+through a reset: only a ``COMMIT`` write copies staging to the committed copy.
+
+Status crossing
+---------------
+
+Each of ck_servo and ck_data sends a status snapshot to pclk through a ``dtp_status_tx``. When pclk has acknowledged
+the previous snapshot, the sender loads a new one and sets a pending flip-flop. In the next cycle the pending
+flip-flop toggles the snapshot's toggle bit and clears. The snapshot register and the toggle are reset by ``por_n``
+only. The pending flip-flop is reset with the domain, so a ``retune_req`` that arrives after a snapshot loads stops
+its toggle, and that snapshot is replaced after the restart. Events (overruns, clamps, framing errors) are collected
+between snapshots and cleared when one loads.
+
+pclk synchronizes each toggle. On a change it copies the snapshot, ORs its events into the sticky bits of ``STATUS``
+and returns the toggle as its acknowledge. While pclk's synchronized copy of the ck_data reset is asserted, it
+acknowledges ck_data's toggles but discards their snapshots.
+
+=================  ==========================================================================================
+Sender             Snapshot
+=================  ==========================================================================================
+ck_data            lag of each track (8 x 10 bits), overrun event of each track (8)
+ck_servo           fit count (16), last ``pos_data`` (32), fit valid, ``INC`` clamp event, offset clamp event
+                   of each track (8), framing error event
+=================  ==========================================================================================
+
+Clocks and resets
+-----------------
+
+======== ========== =========== ===================================================================================
+Clock    Period     Source      Notes
+======== ========== =========== ===================================================================================
+ck_data  7.142 ns   PLL         stopped at the root gate during a retune, restarted at up to 140 MHz
+ck_servo 20 ns      oscillator  asynchronous, runs through locate and retune
+pclk     25 ns      controller  asynchronous to both
+======== ========== =========== ===================================================================================
+
+Clock gating
+~~~~~~~~~~~~
+
+The root gate of ck_data is a ``dtp_clock_gate`` whose test enable is ``test_mode``. Its enable comes from a
+two-flop ``dtp_sync`` on the raw ck_data whose input is the released ck_data reset. The gate therefore opens two raw
+cycles after that reset is released and closes two raw cycles after it asserts, always synchronously, so the gated
+clock never carries a short pulse. The synchronizers of ck_data are the only flip-flops on the raw clock. Every
+register bank with a shared load enable (configuration and status registers, mailbox banks, prediction registers, the
+track's increment and offset) is clocked through a ``dtp_clock_gate`` whose test enable is ``scan_en``.
+
+Resets
+~~~~~~
+
+``por_n`` resets all three domains at once, and ``retune_req`` resets the ck_data domain at once. Each domain leaves
+reset through a ``dtp_reset_sync`` on its own clock, followed by a pipelined tree of ``dtp_reset_sync`` stages of one
+flip-flop, each cleared by its parent at once and released one cycle after it. ``por_n`` and ``retune_req`` reach
+nothing but the first synchronizers' flip-flops.
+
+===========  ==================================================================================================
+Domain       Release sequence after the reset input ends (edges of the domain's clock)
+===========  ==================================================================================================
+pclk         synchronizer (2), unit stage (1)
+ck_servo     synchronizer (2), unit stage (1): servo channels, model, mailbox bank side, cfg_rx, status_tx
+ck_data      raw synchronizer (2), gate enable synchronizer (2), first gated stage (1), one stage per track and
+             for the mailbox receiver, cfg_rx and status_tx (1)
+===========  ==================================================================================================
+
+In ``test_mode`` every reset stage passes ``por_n`` straight through and ``retune_req`` is ignored.
+
+===========================  ======================================================================================
+Reset alone                  Effect
+===========================  ======================================================================================
+``retune_req``               ck_data domain: tracks restart, mailbox receiver and ck_data configuration shadow
+                             cleared, ck_data status events lost. ck_servo and pclk carry on: frames are fitted and
+                             published, APB accesses complete, a commit counts ck_data as acknowledged.
+``por_n``                    every domain, both mailbox banks invalid, configuration at reset values, status cleared
+===========================  ======================================================================================
+
+The minimum length of ``por_n`` low is 100 ns with all three clocks running, which gives the gate enable
+synchronizer two ck_data edges. The minimum length of ``retune_req`` high is 100 ns, which lets pclk see the ck_data
+reset (two pclk cycles) before it ends. Both are asserted and cleared asynchronously, and everything they clear is
+cleared at once, so no handshake needs a longer pulse.
+
+Crossings
+~~~~~~~~~
+
+================  ======================  =================================================================
+Crossing          From, to                Scheme
+================  ======================  =================================================================
+predictions       ck_servo to ck_data     mailbox: bank data held, select synchronized
+configuration     pclk to ck_servo, data  committed copy held, commit toggle synchronized
+acknowledge       ck_servo, data to pclk  toggle synchronized
+request           ck_servo, data to pclk  level synchronized
+status            ck_servo, data to pclk  snapshot held, toggle synchronized
+status ack        pclk to ck_servo, data  toggle synchronized
+domain reset      ck_data to pclk         level synchronized
+resets            por_n, retune_req       reset synchronizers
+================  ======================  =================================================================
+
+Timing budgets
+--------------
+
+Ports
+~~~~~
+
+=============  ==========  ============  ======================================================================
+Interface      Period      Port delay    Time left inside the block
+=============  ==========  ============  ======================================================================
+ADC in         7.142 ns    4.6 ns        2.33 ns less setup, for the input buffer, the wire and the flop
+detector out   7.142 ns    3.2 ns        3.73 ns for clock to output and the wire from the east-edge register
+servo in       20 ns       9.0 ns        10.4 ns
+positioner     20 ns       8.0 ns        11.4 ns
+APB in, out    25 ns       12.5 ns       11.75 ns; no combinational path from an APB input to an output
+=============  ==========  ============  ======================================================================
+
+Each budget counts from the mean clock arrival at the registers. The time left is the period less the port delay and
+the setup uncertainty (3% of the period).
+
+SRAM
+~~~~
+
+At the slow corner the read clock-to-output of the SRAM is 5.07 to 5.39 ns, about 5.4 ns with the late derate of 5%.
+Of the ck_data period less its uncertainty (6.93 ns), 0.9 to 1.3 ns remain after the capture flop's setup, so each
+``B_DOUT`` bit goes straight to a flip-flop placed next to its pin. The SRAM's address and data inputs need about
+1.0 ns of hold at the slow corner and 0.36 to 0.43 ns at the fast one at real clock slews, which the flow repairs
+with delay cells on about 290 pins. The SRAM clock pins may lead their flip-flops only within the ck_data skew limit.
+
+Reset tree
+~~~~~~~~~~
+
+The hardest recovery path is the ck_data release from a track's reset stage to its flip-flops, about 500 flip-flops
+a track, all within 7.1 ns. A stage per track keeps each net's load to one track's area, where a buffer tree of three
+to four levels fits in the period.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 2.7 ns in each domain, and skew at most 0.5 ns on ck_data and 0.8 ns on the others, both
+measured from the clock port to the leaf clock pins (flip-flops and the SRAMs' ``A_CLK`` and ``B_CLK``). The root gate
+and the bank gates are nodes of the tree. The raw ck_data flip-flops sit on a branch delayed to match the gated
+leaves.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as tall as it is wide, sized so that cells and SRAMs fill 52% of the core at the
+floorplan. The eight SRAMs stand in one column along the west side, 40 um in from the core's west edge, in facing
+pairs: the lower SRAM of a pair is mirrored (MX) so that its pins face up, the upper one is unrotated (R0) with its
+pins facing down, and the channel between them is about 80 um. Neighbouring pairs stand 10 um apart back to back. The
+column is 4 x (2 x 136.97 + 80) + 3 x 10 = 1,446 um tall and starts at the south edge.
+
+The 40 um strip west of the column holds the ADC and servo input registers beside their pins. The ADC pins of a
+track lie level with its pair's channel, which holds the two tracks' SRAM-side registers and hold buffers. East of
+each SRAM lies its track's band with the interpolator, trim loop and output registers, and the track's ``det_data``
+pins stand on the east edge level with it. The north band above the column holds the servo channels (west), the
+model and mailbox (middle) and ``dtp_regs`` with the APB and positioner pins (north edge). The scan ports are on the
+south edge.
+
+The power grid has Metal1 follow-pin rails, vertical TopMetal1 straps as the block's supply pins, and horizontal
+Metal5 straps over each SRAM that cross its Metal4 supply pins and join TopMetal1. Signals route on Metal2 to Metal5,
+and TopMetal2 is left to the chip.
+
+Test
+----
+
+Full scan in the ``shift`` mode uses eight chains of ``sg13g2_sdfrbpq_1`` flip-flops: chains 0 to 5 on ck_data, 6
+on ck_servo and 7 on pclk, balanced within a domain. No chain crosses a clock domain or ends on a synchronizer's first
+stage. In ``shift`` the tester's 25 MHz clock drives all three clock ports, ``test_mode`` and ``scan_en`` are 1, the
+SRAMs' memory enables are held low, every reset follows ``por_n`` and every clock gate is open.
