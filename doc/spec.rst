@@ -68,7 +68,8 @@ address ``W[8:1]`` on port A in the cycle after the odd sample is registered, so
 
 Port B reads one word a cycle at most. Its address comes from a register, and each bit of ``B_DOUT`` is captured in
 the following cycle by a flip-flop with no logic in front. The read sequencer fetches words in order into a window
-queue of eight samples that starts at ``Ri``. A word is fetched only if both its samples were written in an earlier
+queue of ``TAPS + 6`` samples that starts at ``Ri``. A fetch takes four cycles from the address register to the
+queue, so the queue holds the window and the four cycles of samples in flight that one output a cycle consumes. A word is fetched only if both its samples were written in an earlier
 cycle, so port B never reads the word that port A writes in the same cycle (``dtp_sram_2p`` asserts this).
 
 Start and release
@@ -120,7 +121,7 @@ elsewhere, so ``y`` equals that sample.
 ============  ===========================================================================
 Edge          Register loaded
 ============  ===========================================================================
-E1            interpolator input register: window, phase, valid (the release edge)
+E1            interpolator input register: window, the coefficient row of phase ``p``, valid (the release edge)
 E2            products ``c[p][j] * x[j]``
 E3            ``y``, which is the ``det_data`` byte of the track, with ``det_valid``
 ============  ===========================================================================
@@ -143,16 +144,17 @@ decision ``d = +1`` for ``y >= 0`` and ``-1`` otherwise::
 ============  ===========================================================================
 Edge          Register loaded (output ``n`` released at E1)
 ============  ===========================================================================
-E4            slicer: ``y[n]``, ``d[n]`` and the previous output's ``y``, ``d``
-E5            timing error ``e``
+E4            slicer: ``y[n]``, ``d[n]``, the previous output's ``y`` and ``d``, and the timing error ``e``
+E5            ``e`` and ``(e * KI) >>> 8``
 E6            ``prop`` and ``integ``
-E7            ``corr``
+E7            the step ``clamp(INC - corr, 0, 0x1FFFF)``
 E8            ``R``, at the next release: the first phase update that includes output ``n``
 ============  ===========================================================================
 
 The loop's latency from the interpolator's input register (E1) to the phase update is 7 ck_data cycles, within the
 limit of 8. Every stage closes in one period, since the latency is fixed by loop stability. A release uses the
-``corr`` that stands at its edge. While a track releases in every cycle, output ``m`` is therefore interpolated at::
+step that stands at its edge, which holds the ``corr`` of the latest output that has reached E7. While a track
+releases in every cycle, output ``m`` is therefore interpolated at::
 
     R[m+1] = R[m] + clamp(INC - c[m-7], 0, 0x1FFFF)          (c[j] = corr after output j, 0 before output 0)
 

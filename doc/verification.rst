@@ -1,0 +1,134 @@
+Data timing predictor: verification
+===================================
+
+The top-level testbench ``dtp_tb`` (``tb/dtp_tb.sv``) instantiates ``dtp`` with its default parameters and compares
+every output with a bit-exact reference model written from :doc:`spec` and :doc:`interface`. The model is
+``model/dtp_model.py``. ``model/gen_cases.py`` uses it to write one vector file per run into ``tests/cases``, with the
+stimulus, the configuration writes and the expected results. The testbench reads its file with ``$readmemh`` and
+holds no model of its own.
+
+Reference model
+---------------
+
+A track is modelled as the sequence of outputs that it releases. With the trim loop open and a constant increment,
+output ``m`` is the interpolation at ``m x INC`` of the samples taken since the track's reset, whatever the cycle in
+which it leaves, so the testbench compares each track's ``det_data`` bytes on ``det_valid`` in order and counts them
+when the stream has drained. The count follows from the release rule with the final offset. With the loop closed the
+model applies the phase law of the trim loop, which holds while the track releases in every cycle. The generator
+therefore checks for each closed-loop stream that the read position never runs a whole sample ahead and that the lag
+stays below the overrun bound. A track that is meant to overrun is compared up to shortly before the overrun.
+
+The servo side is modelled sample by sample: matched filter, stripe detection, burst framing, pairing of the two
+channels' frames, the fit, position and velocity, and the republish of the last fit on each commit. It gives the
+expected ``pos_data`` of every fit, the increment and offsets of every bank, and the sticky ``STATUS`` bits. The
+interpolator coefficients are computed from the Lagrange rule and the generator stops if they differ from those of
+``model/gen_coef.py``.
+
+Testbench
+---------
+
+ck_data runs at ``+period_ns`` (7.142 ns unless given) and at twice that period for 70 MHz. ck_servo (20 ns) and pclk
+(25 ns) start at random phases. Inputs change at the falling edge of their clock and outputs are sampled there too.
+The APB3 master issues back-to-back transfers, so a setup phase directly follows the previous access phase.
+
+Every run starts with ``por_n`` asserted after the clocks have run for about 100 ns. Each reset stage and clock gate
+then holds a defined value, so the reset reaches every flip-flop as an edge, also from a random initial state.
+
+The checks are made in every cycle:
+
+* each ``det_valid`` beat against the expected byte of its track, no output beyond the expected count, and
+  ``det_data`` unchanged while ``det_valid`` is low;
+* each ``pos_valid`` against the expected ``pos_data``, and ``pos_data`` unchanged between pulses;
+* ``det_valid``, ``det_data``, ``pos_valid``, ``pos_data``, ``pready`` and ``prdata`` at 0 while their domain is in
+  reset.
+
+``STATUS``, ``FIT_COUNT``, ``POSITION`` and ``TRACK_LAG_k`` are read and compared at the points that each run
+defines. At an increment of 1.0 the lag must equal its expected value, otherwise it may be one sample lower or higher,
+because the snapshot is taken in any cycle and not only at a release.
+
+An access in the first cycle after a reset ends is timed from the release sequence of :doc:`spec`. The first ADC
+sample is registered at the seventh ck_data edge after the reset input ends, the first servo strobe at the fourth
+ck_servo edge and the first APB setup phase at the fourth pclk edge. Junk is offered to each port until then. A
+watchdog ends a run after 2 ms of simulated time. A run passes when it prints ``BENCH PASS`` as its last line.
+
+Runs
+----
+
+The times are wall-clock times of the RTL simulation on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 72 8
+
+   * - Run
+     - Checks
+     - Time (s)
+   * - ``+test=workload``
+     - Eight tracks at an increment of exactly 1.0 with a sample in every cycle for 2,600 cycles, while three more
+       fits move the position. Outputs, ``TRACK_LAG_k`` equal to the offset, ``pos_data``, ``FIT_COUNT``,
+       ``POSITION`` and ``STATUS``. Prints ``FIGURE samples_per_cycle`` over the steady window, which must be 8.0,
+       and ``FIGURE steady_from_ns`` and ``steady_to_ns`` for the power window.
+     - 0.2
+   * - ``+test=restart``
+     - Twenty stops of ck_data at random phases, restarted alternately at 70 and 140 MHz. For each, ``retune_req``
+       rises, the clock stops, ``RATE`` for the new rate is committed, ``retune_req`` falls one ck_servo cycle after
+       ``STATUS.PUBLISHED`` and the clock restarts. The stream from sample 0 then gives the model's outputs at
+       increments 1.0 and 1.75. Releases with even and odd bank select counts, no servo frame lost, fewer than
+       50,000 ck_data cycles in all.
+     - 1.0
+   * - ``+test=resets``
+     - ``por_n`` for 100 ns from a random state, alone in mid-traffic, and together with ``retune_req``, each
+       followed by an APB transfer, a servo strobe and an ADC sample in the first cycle after the reset, with no
+       output before the first frame. A long ``retune_req`` with ``DATA_RESET`` read and a commit that does not wait
+       for ck_data. ``retune_req`` of 100 ns at 30 points across a commit and at 32 ck_data cycles around the status
+       transfer of track 7's overrun, each followed by a stream from sample 0. ``retune_req`` ignored in test mode.
+       ``OVERRUN`` only for track 7, and its clear.
+     - 1.8
+   * - ``+test=increments``
+     - Increments 1.02 and 1.25 with eight different offsets. Outputs, output rate within 0.5 % of 8/``INC``, and
+       ``TRACK_LAG_k`` within one sample of the offset.
+     - 0.2
+   * - ``+test=offsets``
+     - Raw offsets 12, 16, 20, 444, 448, 452 and beyond both ends through the tilt term, with ``OFF_CLAMP`` for the
+       clamped tracks. Offsets 16 and 448 swapped and steps of three samples on running tracks, with no output
+       repeated or skipped and the lag kept as the release rule gives. A stream at an increment of ``0x1FFFF``.
+     - 0.2
+   * - ``+test=apb``
+     - Reset values, every bit of every configuration register, reads directly after writes, read-only registers,
+       holes and misaligned addresses. ``VEL_K`` and ``TRACK_ENABLE`` written, committed and written again at once,
+       at swept phases and at 140 and 70 MHz, with the destinations holding the committed value. A half-written
+       staging set across a restart, a held ``COMMIT``, ``PUBLISHED`` and ``BUSY``, and sticky bits cleared one at
+       a time.
+     - 0.6
+   * - ``+test=servo``
+     - Frames with noise, both pulse signs and strobe gaps, a gap one sample over ``GAP_MAX`` and one at it, a
+       channel that delivers two frames before the other, a burst length of 0, pulses at the threshold, a
+       saturated velocity and offsets clamped at the top. ``pos_data`` and ``STATUS`` after each step.
+     - 0.5
+   * - ``+test=trim``
+     - Closed loops with eight gain pairs against the phase law, one loop driven into saturation until its track
+       overruns, with ``OVERRUN`` for that track only.
+     - 0.2
+
+Building and running
+--------------------
+
+The vectors are regenerated with ``python3 model/gen_cases.py``. The testbench is built from the repository root
+with the kit's cell and SRAM models, for example::
+
+    verilator --binary --timing -Wno-fatal --top-module dtp_tb -Irtl +define+FUNCTIONAL \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+      $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+      rtl/*.sv tb/dtp_tb.sv
+
+and each run is started from the repository root, for example ``obj_dir/Vdtp_tb +test=restart +period_ns=7.142``.
+
+Not covered
+-----------
+
+The testbench does not check ``scan_out``, which is 0 in the RTL but carries the chains in the netlist. It does not
+place a commit on the cycle of a fit, a ``STATUS_CLEAR`` on the cycle of a new event, or a bank select toggle inside
+the three settle cycles after a reset, except where the random phases of the restarts happen to. No APB transfer is
+in flight when ``por_n`` asserts.
