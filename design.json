@@ -21,28 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ck_data", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "ck_servo", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "ck_data",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "ck_servo",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "por_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "por_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "retune_req", "active": "high", "sync": false}
+    {
+      "port": "retune_req",
+      "active": "high",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dtp_tb",
-    "files": ["tb/dtp_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/dtp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=restart",
+      "+test=resets",
+      "+test=increments",
+      "+test=offsets",
+      "+test=apb",
+      "+test=servo",
+      "+test=trim"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dtp_model.py",
-  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dtp_func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dtp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -99,7 +99,8 @@ from a commit.
 Bit    Name             ``STATUS``
 =====  ===============  ==========================================================================================
 0      ``BUSY``         a commit is outstanding towards some destination
-1      ``PUBLISHED``    the last commit has reached ck_servo and the model has republished its bank from it
+1      ``PUBLISHED``    a commit was written since ``por_n``, and the last one has reached ck_servo and the
+                        model has republished its bank from it
 2      ``FIT_VALID``    at least one fit since ``por_n``
 3      ``DATA_RESET``   the ck_data domain is in reset (synchronized to pclk)
 15:8   ``OVERRUN``      sticky: track k overran while active

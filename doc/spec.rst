@@ -42,18 +42,19 @@ Number formats
 All samples are signed two's complement. Shifts written ``>>>`` are arithmetic and round towards minus infinity.
 ``clamp(v, lo, hi)`` limits ``v`` to the closed range. A product is formed at full width before any shift.
 
-=====================  ===========  =========================================================================
-Quantity               Width        Meaning
-=====================  ===========  =========================================================================
-ADC sample ``x``       8, signed    one sample of one track
-Increment ``INC``      18, unsigned samples advanced per output, 16 fraction bits; always 0x10000 to 0x1FFFF
-Read position ``R``    26           10 integer bits ``Ri`` (modulo 1024) and 16 fraction bits ``Rf``
-Write count ``W``      10           number of samples written since the track's start, modulo 1024
-Offset ``OFF``         9, unsigned  buffer offset in samples, 16 to 448
-Lag                    10, signed   ``W - Ri - TAPS`` modulo 1024, read as a signed number
-Correction ``corr``    16, signed   trim loop correction in units of 2^-16 sample
-Servo sample ``s``     8, signed    one sample of one servo channel
-=====================  ===========  =========================================================================
+======================  ============  =========================================================================
+Quantity                Width         Meaning
+======================  ============  =========================================================================
+ADC sample ``x``        8, signed     one sample of one track
+Increment ``INC``       18, unsigned  samples advanced per output, 16 fraction bits; always 0x10000 to 0x1FFFF
+Read position ``R``     26            10 integer bits ``Ri`` (modulo 1024) and 16 fraction bits ``Rf``
+Write count ``W``       10            number of samples written since the track's start, modulo 1024
+Offset ``OFF``          9, unsigned   buffer offset in samples, 16 to 448
+Lag                     10, signed    ``W - Ri - TAPS`` modulo 1024, read as a signed number
+Correction ``corr``     16, signed    trim loop correction in units of 2^-16 sample
+Servo sample ``s``      8, signed     one sample of one servo channel
+Gains ``KP``, ``KI``    8, unsigned   trim loop gains
+======================  ============  =========================================================================
 
 Data path
 ---------

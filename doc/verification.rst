@@ -54,7 +54,7 @@ watchdog ends a run after 2 ms of simulated time. A run passes when it prints ``
 Runs
 ----
 
-The times are wall-clock times of the RTL simulation on one thread.
+The times are wall-clock times of the RTL simulation on one thread, 5.3 s for all eight runs.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ The times are wall-clock times of the RTL simulation on one thread.
        for ck_data. ``retune_req`` of 100 ns at 30 points across a commit and at 32 ck_data cycles around the status
        transfer of track 7's overrun, each followed by a stream from sample 0. ``retune_req`` ignored in test mode.
        ``OVERRUN`` only for track 7, and its clear.
-     - 1.8
+     - 1.9
    * - ``+test=increments``
      - Increments 1.02 and 1.25 with eight different offsets. Outputs, output rate within 0.5 % of 8/``INC``, and
        ``TRACK_LAG_k`` within one sample of the offset.
@@ -99,12 +99,12 @@ The times are wall-clock times of the RTL simulation on one thread.
        at swept phases and at 140 and 70 MHz, with the destinations holding the committed value. A half-written
        staging set across a restart, a held ``COMMIT``, ``PUBLISHED`` and ``BUSY``, and sticky bits cleared one at
        a time.
-     - 0.6
+     - 0.7
    * - ``+test=servo``
      - Frames with noise, both pulse signs and strobe gaps, a gap one sample over ``GAP_MAX`` and one at it, a
        channel that delivers two frames before the other, a burst length of 0, pulses at the threshold, a
        saturated velocity and offsets clamped at the top. ``pos_data`` and ``STATUS`` after each step.
-     - 0.5
+     - 0.8
    * - ``+test=trim``
      - Closed loops with eight gain pairs against the phase law, one loop driven into saturation until its track
        overruns, with ``OVERRUN`` for that track only.

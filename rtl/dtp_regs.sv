@@ -294,6 +294,8 @@ module dtp_regs (
   logic commit;
   logic servo_answer;
   logic data_answer;
+  logic commit_seen_q;
+  logic published;
 
   // ck_data in reset counts as acknowledged
   assign servo_busy   = servo_toggle_q != servo_ack_sync;
@@ -307,6 +309,17 @@ module dtp_regs (
   assign servo_answer = servo_req_sync && !servo_answered_q && !servo_busy && !commit_write;
   assign data_answer  = data_req_sync && !data_answered_q && !data_busy && !data_reset_sync &&
                         !commit_write;
+
+  // published only once software has committed since the reset
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_seen_q <= 1'b0;
+    end else begin
+      commit_seen_q <= commit_seen_q || commit;
+    end
+  end
+
+  assign published = commit_seen_q && !servo_busy;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -425,7 +438,7 @@ module dtp_regs (
   logic        mapped;
   logic [9:0]  lag;
 
-  assign status = {6'd0, sticky_q, 4'd0, data_reset_sync, servo_stat_q[48], !servo_busy, busy};
+  assign status = {6'd0, sticky_q, 4'd0, data_reset_sync, servo_stat_q[48], published, busy};
   assign lag    = lag_q[10*track +: 10];
 
   always_comb begin
