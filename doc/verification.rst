@@ -15,8 +15,10 @@ output ``m`` is the interpolation at ``m x INC`` of the samples taken since the 
 which it leaves, so the testbench compares each track's ``det_data`` bytes on ``det_valid`` in order and counts them
 when the stream has drained. The count follows from the release rule with the final offset. With the loop closed the
 model applies the phase law of the trim loop, which holds while the track releases in every cycle. The generator
-therefore checks for each closed-loop stream that the read position never runs a whole sample ahead and that the lag
-stays below the overrun bound. A track that is meant to overrun is compared up to shortly before the overrun.
+therefore checks for each closed-loop stream that the read position never runs a whole sample ahead, that the lag
+stays below the overrun bound and that the loop has settled by the end of the stream. A loop that slips a whole
+sample winds its integrator up and drifts further, so such a stream is replaced. A track that is meant to overrun
+is compared up to shortly before the overrun.
 
 The servo side is modelled sample by sample: matched filter, stripe detection, burst framing, pairing of the two
 channels' frames, the fit, position and velocity, and the republish of the last fit on each commit. It gives the
@@ -40,7 +42,8 @@ The checks are made in every cycle:
   ``det_data`` unchanged while ``det_valid`` is low;
 * each ``pos_valid`` against the expected ``pos_data``, and ``pos_data`` unchanged between pulses;
 * ``det_valid``, ``det_data``, ``pos_valid``, ``pos_data``, ``pready`` and ``prdata`` at 0 while their domain is in
-  reset.
+  reset;
+* ``pready``, ``pslverr`` and ``prdata`` unchanged except at the end of a setup phase or of a held access phase.
 
 ``STATUS``, ``FIT_COUNT``, ``POSITION`` and ``TRACK_LAG_k`` are read and compared at the points that each run
 defines. At an increment of 1.0 the lag must equal its expected value, otherwise it may be one sample lower or higher,
@@ -54,7 +57,7 @@ watchdog ends a run after 2 ms of simulated time. A run passes when it prints ``
 Runs
 ----
 
-The times are wall-clock times of the RTL simulation on one thread, 5.3 s for all eight runs.
+The times are wall-clock times of the RTL simulation on one thread at ``TAPS`` = 3, 2.7 s for all eight runs.
 
 .. list-table::
    :header-rows: 1
@@ -68,46 +71,51 @@ The times are wall-clock times of the RTL simulation on one thread, 5.3 s for al
        fits move the position. Outputs, ``TRACK_LAG_k`` equal to the offset, ``pos_data``, ``FIT_COUNT``,
        ``POSITION`` and ``STATUS``. Prints ``FIGURE samples_per_cycle`` over the steady window, which must be 8.0,
        and ``FIGURE steady_from_ns`` and ``steady_to_ns`` for the power window.
-     - 0.2
+     - 0.1
    * - ``+test=restart``
      - Twenty stops of ck_data at random phases, restarted alternately at 70 and 140 MHz. For each, ``retune_req``
        rises, the clock stops, ``RATE`` for the new rate is committed, ``retune_req`` falls one ck_servo cycle after
        ``STATUS.PUBLISHED`` and the clock restarts. The stream from sample 0 then gives the model's outputs at
        increments 1.0 and 1.75. Releases with even and odd bank select counts, no servo frame lost, fewer than
        50,000 ck_data cycles in all.
-     - 1.0
+     - 0.5
    * - ``+test=resets``
      - ``por_n`` for 100 ns from a random state, alone in mid-traffic, and together with ``retune_req``, each
        followed by an APB transfer, a servo strobe and an ADC sample in the first cycle after the reset, with no
        output before the first frame. A long ``retune_req`` with ``DATA_RESET`` read and a commit that does not wait
        for ck_data. ``retune_req`` of 100 ns at 30 points across a commit and at 32 ck_data cycles around the status
        transfer of track 7's overrun, each followed by a stream from sample 0. ``retune_req`` ignored in test mode.
-       ``OVERRUN`` only for track 7, and its clear.
-     - 1.9
+       ``OVERRUN`` only for track 7, and its clear. The ``por_n`` alone lands while ck_servo applies a commit, and
+       ``BUSY`` must fall after every ``por_n``.
+     - 1.0
    * - ``+test=increments``
-     - Increments 1.02 and 1.25 with eight different offsets. Outputs, output rate within 0.5 % of 8/``INC``, and
+     - Increments 1.02 and 1.25 with eight different offsets, from frames of 7,469 samples from A to C, so that the
+       burst sum (0x3A5A) sets bits 12 and 13. Outputs, output rate within 0.5 % of 8/``INC``, and
        ``TRACK_LAG_k`` within one sample of the offset.
-     - 0.2
+     - 0.3
    * - ``+test=offsets``
      - Raw offsets 12, 16, 20, 444, 448, 452 and beyond both ends through the tilt term, with ``OFF_CLAMP`` for the
        clamped tracks. Offsets 16 and 448 swapped and steps of three samples on running tracks, with no output
        repeated or skipped and the lag kept as the release rule gives. A stream at an increment of ``0x1FFFF``.
-     - 0.2
+     - 0.1
    * - ``+test=apb``
      - Reset values, every bit of every configuration register, reads directly after writes, read-only registers,
        holes and misaligned addresses. ``VEL_K`` and ``TRACK_ENABLE`` written, committed and written again at once,
        at swept phases and at 140 and 70 MHz, with the destinations holding the committed value. A half-written
        staging set across a restart, a held ``COMMIT``, ``PUBLISHED`` and ``BUSY``, and sticky bits cleared one at
        a time.
-     - 0.7
+     - 0.3
    * - ``+test=servo``
      - Frames with noise, both pulse signs and strobe gaps, a gap one sample over ``GAP_MAX`` and one at it, a
        channel that delivers two frames before the other, a burst length of 0, pulses at the threshold, a
-       saturated velocity and offsets clamped at the top. ``pos_data`` and ``STATUS`` after each step.
-     - 0.8
+       saturated velocity, and offsets and the increment clamped at the top. ``pos_data`` and ``STATUS`` after each
+       step.
+     - 0.3
    * - ``+test=trim``
      - Closed loops with eight gain pairs against the phase law, one loop driven into saturation until its track
-       overruns, with ``OVERRUN`` for that track only.
+       overruns, with ``OVERRUN`` for that track only. Then, after a retune, all eight loops with a small ``KP``
+       driven to the upper clamp of the correction and on to the lower one, with corrections a few units inside
+       each clamp, and the lag kept between the offset and the overrun bound.
      - 0.2
 
 Building and running
@@ -132,3 +140,20 @@ The testbench does not check ``scan_out``, which is 0 in the RTL but carries the
 place a commit on the cycle of a fit, a ``STATUS_CLEAR`` on the cycle of a new event, or a bank select toggle inside
 the three settle cycles after a reset, except where the random phases of the restarts happen to. No APB transfer is
 in flight when ``por_n`` asserts.
+
+Two branches are not reached:
+
+* the position clamp of the model (``pos_over_q``), since the sum of the AB intervals reaches the sum of the AC
+  intervals only when a frame spans more than 65,536 servo samples;
+* the upper clamp of the step (``0x1FFFF``) in ``dtp_trim``, which needs a closed loop at an increment above 1.75.
+  A track then releases less often than once a cycle, and the phase law no longer gives its outputs.
+
+The coverage check leaves out the coefficient package, whose tables and functions are evaluated at elaboration,
+and the lower clamp of the step, which no input reaches because the correction is at most 16,383 and the increment
+at least 0x10000.
+
+Two mutants of the control draw are not caught, and no input within the rules of :doc:`interface` can catch them.
+A buffer write enable stuck at 1 only adds writes to the word that is being packed, which the fetch rule reads only
+after its proper write. The word 512 samples back at the same address is never read, because the lag stays below
+481. The ``data_answered_q`` term in ``dtp_regs`` keeps pclk from answering a ck_data request twice, but ck_data
+lowers its request one cycle before it acknowledges, so pclk never sees the request after the acknowledge.

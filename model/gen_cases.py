@@ -147,8 +147,9 @@ def symbol_stream(rnd, count, delay, amplitude, noise):
     return stream
 
 
-# this pattern keeps the timing error positive, so a closed loop slips until the track overruns
-SAWTOOTH = [110, 66, 22, -110, -66, -22]
+# a full-scale step and two small samples of its sign keep the mean timing error positive at nearly every
+# phase for 3 to 6 taps, so a closed loop slips until the track overruns
+SLIP = [120, 20, 20, -120, -20, -20]
 
 
 def pattern_stream(pattern, count):
@@ -379,7 +380,7 @@ def case_resets(taps, coefficients, rnd):
 
     # short stream for every restart, long one in which track 7 overruns
     streams = random_streams(rnd, 1300)
-    streams[7] = pattern_stream(SAWTOOTH, len(streams[7]))
+    streams[7] = pattern_stream(SLIP, len(streams[7]))
     short = [stream[:200] for stream in streams]
     released = release(new_tracks(taps, coefficients), short, bank)
     case.dseg(short, MODE_GAPS, 0x7F, released, bank.increment, bank.offsets)
@@ -399,7 +400,8 @@ def case_resets(taps, coefficients, rnd):
 def case_increments(taps, coefficients, rnd):
     case = Case("increments", taps)
     script = Script(case)
-    ac = 420
+    # long frames set the upper bits of the burst sums, which every output then depends on
+    ac = 7469
     first = 0x10000 + 0x10000 * 2 // 100
     second = 0x14000
     rate_first = m.rate_for(first, 2 * ac)
@@ -409,9 +411,10 @@ def case_increments(taps, coefficients, rnd):
                   + track_writes({m.TRACK_OFFSET: [0, 120, -10, 60, 200, -40, 10, 333],
                                   m.TILT_COEF: [0, 0, 512, -512, 100, 0, -300, 64]}))
     script.commit()
-    script.play(frame_pair(8, [4, 4, 4, 4], 6, 100, ac, ac + 50, -9))
+    script.play(frame_pair(8, [4, 4, 4, 4], 6, 2900, ac, ac + 50, -9))
     bank = script.bank()
     assert bank.increment == first and not any(script.servo.offset_clamp)
+    assert script.servo.last_fit.acs == 0x3A5A
     assert len(set(bank.offsets)) == 8
 
     tracks = new_tracks(taps, coefficients)
@@ -592,11 +595,12 @@ def case_servo(taps, coefficients, rnd):
     script.config([(m.RATE, 0xFFFFFF), (m.VEL_K, 0x00100000), (m.OFFSET_BASE, 460)])
     script.commit()
     check()
-    frame0 = ServoFrame(10, [1, 3, 1, 2], 30, 50, 280, 320, amplitude=-60, shape=(-1, -1, -1))
-    frame1 = ServoFrame(10, [1, 3, 1, 2], 30, 50, 270, 320, amplitude=50, shape=(2, 1))
+    # and the increment clamped at the top by wider bursts
+    frame0 = ServoFrame(10, [1, 3, 1, 2], 30, 50, 560, 600, amplitude=-60, shape=(-1, -1, -1))
+    frame1 = ServoFrame(10, [1, 3, 1, 2], 30, 50, 540, 600, amplitude=50, shape=(2, 1))
     length = max(frame0.end, frame1.end) + 40
-    assert len(script.play(servo_words(render(length, [frame0], rnd, 3), render(length, [frame1], rnd, 3)),
-                           mode=1)) == 1
+    fits = script.play(servo_words(render(length, [frame0], rnd, 3), render(length, [frame1], rnd, 3)), mode=1)
+    assert len(fits) == 1 and fits[0].increment_clamped and fits[0].increment == m.INC_MAX
     check()
 
     case.arg(0, len(checks))
@@ -611,7 +615,9 @@ def case_trim(taps, coefficients, rnd):
     script = Script(case)
     ac = 300
     gains = [(0, 0), (32, 16), (64, 64), (48, 32), (16, 8), (100, 90), (32, 16), (127, 127)]
-    delays = [0.3, 0.2, -0.3, 0.45, 0.1, 0.25, -0.45]
+    # a 3-tap interpolator is one-sided at mid phases, which narrows the early side of the lock range to
+    # about 0.4 sample, so no track starts further early than 0.35
+    delays = [0.3, 0.2, -0.3, 0.35, 0.1, 0.25, -0.45]
     script.setup([(m.RATE, m.rate_for(0x10000, 2 * ac)), (m.VEL_K, 0x00200000), (m.OFFSET_BASE, 24),
                    (m.SERVO_THRESH, 256), (m.BURST_LEN, 0x4444), (m.GAP_MAX, 10)]
                   + track_writes({m.TRACK_OFFSET: [0, 10, 20, 30, 40, 50, 60, -8],
@@ -622,8 +628,10 @@ def case_trim(taps, coefficients, rnd):
     assert bank.offsets[7] == m.OFF_MIN
 
     # the phase law holds while a track releases in every cycle: the loop never advances R by a whole
-    # sample past the stream and never pushes the lag near the overrun bound
+    # sample past the stream and never pushes the lag near the overrun bound; a closed loop must also have
+    # settled, since one that slips a cycle winds its integrator up and drifts away
     count = 3000
+    settle = 600
     streams = []
     for track in range(m.TRACKS - 1):
         for _ in range(50):
@@ -633,14 +641,17 @@ def case_trim(taps, coefficients, rnd):
             trial.release(bank.increment, bank.offsets[track])
             ahead = max((position >> 16) - index for index, position in enumerate(trial.positions))
             lags = trial.lags(bank.offsets[track])
-            if ahead <= 0 and max(lags) <= m.LAG_MAX - 16 and (gains[track] == (0, 0) or any(trial.corrections)):
+            tail = [position - (index << 16) for index, position in enumerate(trial.positions)][-settle:]
+            settled = max(tail) - min(tail) < 0x4000
+            closed = gains[track] == (0, 0) or (any(trial.corrections) and settled)
+            if ahead <= 0 and max(lags) <= m.LAG_MAX - 16 and closed:
                 break
         else:
             raise SystemExit(f"no trim stream for track {track}")
         streams.append(stream)
 
     # track 7 slips until its correction saturates and it overruns
-    streams.append(pattern_stream(SAWTOOTH, count))
+    streams.append(pattern_stream(SLIP, count))
     tracks = new_tracks(taps, coefficients, gains)
     released = release(tracks, streams, bank)
     for track in range(m.TRACKS):
@@ -652,6 +663,40 @@ def case_trim(taps, coefficients, rnd):
     assert saturated < overrun - 500
     released[7] = released[7][:overrun - 20]
     case.dseg(streams, 0, 0xFF, released, bank.increment, bank.offsets, prefix=0x80)
+
+    # from sample 0 after a retune, every loop swings from one clamp to the other: the slip pattern, then the
+    # same pattern reversed, which drives the timing error negative. A small KP leaves the correction within
+    # a few units of a clamp whenever the integral stands at it. The switch of each track is chosen so that
+    # its lag stays between its offset and the overrun bound, which keeps the phase law.
+    gains = [(1, 255), (2, 232), (3, 208), (1, 224), (2, 200), (3, 255), (2, 255), (3, 224)]
+    script.config(track_writes({m.TRACK_OFFSET: [4 * track - 8 for track in range(m.TRACKS)],
+                                m.TRIM_GAIN: [kp | (ki << 8) for kp, ki in gains]}))
+    bank = script.commit()
+    count = 2600
+    streams = []
+    for track in range(m.TRACKS):
+        noise = [rnd.randint(-3, 3) for _ in range(count)]
+        best = None
+        for switch in range(300, count - 300, 50):
+            stream = [value + jitter for value, jitter in
+                      zip(pattern_stream(SLIP, switch) + pattern_stream(SLIP[::-1], count - switch), noise)]
+            trial = m.Track(taps, coefficients, *gains[track])
+            trial.feed(stream)
+            trial.release(bank.increment, bank.offsets[track])
+            lags = trial.lags(bank.offsets[track])
+            corrections = trial.corrections
+            if min(lags) < bank.offsets[track] or max(lags) > m.LAG_MAX - 16:
+                continue
+            if m.CORR_MAX not in corrections or m.CORR_MIN not in corrections:
+                continue
+            near = sum(1 for value in corrections if 0 < m.CORR_MAX - value <= 3 or 0 < value - m.CORR_MIN <= 3)
+            if best is None or near > best[0]:
+                best = (near, stream)
+        if best is None or best[0] < 8:
+            raise SystemExit(f"no clamp stream for track {track}")
+        streams.append(best[1])
+    released = release(new_tracks(taps, coefficients, gains), streams, bank)
+    case.dseg(streams, 0, 0xFF, released, bank.increment, bank.offsets)
     case.arg(2, script.status(overrun=0x80))
     return case
 

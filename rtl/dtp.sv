@@ -1,5 +1,5 @@
 module dtp #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic        ck_data,
   input  logic        ck_servo,

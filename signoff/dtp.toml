@@ -23,3 +23,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains by the flow after synthesis"
+
+[[coverage.exclude]]
+module = "dtp_coef_pkg"
+reason = "coefficient tables and constant functions, evaluated at elaboration for the TAPS of the top only"
+
+[[coverage.exclude]]
+module = "dtp_trim"
+text = ["end else if (step_difference < 0) begin"]
+reason = "the correction is at most 16383 and a track only runs with an increment of at least 0x10000"

@@ -718,6 +718,24 @@ module dtp_tb;
     if (pclk_reset && (pready !== 0 || prdata !== 0))
       fail($sformatf("apb outputs %b %h in reset", pready, prdata));
 
+  // apb outputs change only at the end of a setup phase or of a held access phase
+  logic [33:0] apb_response = 0;
+  bit apb_loaded = 0;
+  bit apb_reset_seen = 0;
+
+  always @(negedge por_n)
+    apb_reset_seen = 1;
+
+  always @(posedge pclk)
+    apb_loaded = psel && (!penable || !apb_response[33]);
+
+  always @(negedge pclk) begin
+    if (judged && !apb_loaded && !apb_reset_seen && por_n && {pready, pslverr, prdata} !== apb_response)
+      fail($sformatf("apb outputs move to %b %b %h outside a transfer", pready, pslverr, prdata));
+    apb_response = {pready, pslverr, prdata};
+    apb_reset_seen = !por_n;
+  end
+
   // a por that every flip-flop sees as an edge: the clocks run before it, so each reset stage and
   // clock gate holds a defined value when it asserts
   task automatic power_on();
@@ -876,6 +894,7 @@ module dtp_tb;
     #2000;
     check_fits();
     check_sticky(arg(0), what);
+    wait_status(BUSY, 0, 5000, what);
   endtask
 
   task automatic run_resets();
@@ -997,9 +1016,11 @@ module dtp_tb;
     if (data[15:8] !== 8'h00)
       fail($sformatf("OVERRUN reads %h after its clear", data[15:8]));
 
-    // por alone and both resets together, in mid-traffic
+    // por alone and both resets together, in mid-traffic; por alone lands while ck_servo applies a commit
     adc_mode = ADC_JUNK;
     #3000;
+    apb_write(COMMIT, 1);
+    #150;
     por_pulse(100, 0);
     after_por("por alone in mid-traffic");
     adc_mode = ADC_JUNK;
@@ -1321,6 +1342,17 @@ module dtp_tb;
     play_and_fit(0, "first fit");
     arm(0, 8'hFF);
     run_stream(0, "trim");
+    disarm();
+    #2000;
+
+    // every loop from one clamp to the other, from sample 0 after a retune
+    write_config(1);
+    commit_published();
+    retune_pulse(100);
+    stream_after_release(1, 8'hFF);
+    wait (stream_done);
+    drain("trim clamps");
+    disarm();
     #2000;
     check_fits();
     check_sticky(arg(2), "trim");

@@ -1,0 +1,95 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+RTL ?= $(sort $(wildcard rtl/*.sv))
+
+RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/dtp/base
+LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/dtp/base
+STAMPS := $(FLOW_WORK)/stamps
+FLOORPLAN_AREA := $(FLOW_WORK)/floorplan_area.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(RTL)"
+
+.PHONY: synth floorplan place cts route final ci-place check-floorplan FORCE
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+# stage inputs, by content
+SYNTH_INPUTS := $(RTL) flow/config.mk constraints/dtp_func.sdc
+FLOORPLAN_INPUTS := flow/die_area.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_insert.tcl flow/macros.tcl \
+	flow/pins.tcl flow/pdn.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl
+CTS_INPUTS := flow/post_cts.tcl
+
+# A stage's stamp holds the checksums of its inputs and is rewritten only when they change.
+define stamp
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call stamp,place,$(PLACE_INPUTS)))
+$(eval $(call stamp,cts,$(CTS_INPUTS)))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# die and core from the synthesized area (flow/die_area.tcl)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
+	$(ORFS) run RUN_SCRIPT=flow/die_area.tcl RUN_LOG_NAME_STEM=2_0_die_area FLOORPLAN_AREA=$(FLOORPLAN_AREA)
+	$(ORFS) do-floorplan CORE_AREA="$$(sed -n 's/^CORE_AREA = //p' $(FLOORPLAN_AREA))" \
+		DIE_AREA="$$(sed -n 's/^DIE_AREA = //p' $(FLOORPLAN_AREA))"
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha256
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# CI: through global placement, then constraints, macros, supplies, floorplan and scan targets
+ci-place: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func CI_DB=3_3_place_gp.odb CI_SDC=constraints/dtp_func.sdc
+	$(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift CI_DB=3_3_place_gp.odb CI_SDC=constraints/dtp_shift.sdc
+	grep -H -E '(WARNING|ERROR) STA-.* not found' $(LOGS)/1_synth.log $(LOGS)/ci_func.log $(LOGS)/ci_shift.log; \
+		test $$? -eq 1
+	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=3_3_place_gp.odb
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=3_place.odb
+
+# timing at the slow corner on a stage's database, both modes
+timing-%: $(RESULTS)/%.odb
+	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$*_func REPORT_DB=$*.odb REPORT_SDC=constraints/dtp_func.sdc
+	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$*_shift REPORT_DB=$*.odb REPORT_SDC=constraints/dtp_shift.sdc
+
+# generated sources and vectors equal their generators' output
+.PHONY: generated ci-function ci-early ci
+generated:
+	python3 model/gen_coef.py --check
+	rm -rf build/cases
+	python3 model/gen_cases.py --output $(CURDIR)/build/cases
+	diff -r -q tests/cases build/cases
+
+ci-function: generated
+	signoff run signoff/dtp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+
+ci-early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/dtp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 8
+
+ci: ci-function ci-place ci-early
