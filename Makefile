@@ -66,7 +66,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 ci-place: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_func CI_DB=3_3_place_gp.odb CI_SDC=constraints/dtp_func.sdc
 	$(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_shift CI_DB=3_3_place_gp.odb CI_SDC=constraints/dtp_shift.sdc
-	grep -H -E '(WARNING|ERROR) STA-.* not found' $(LOGS)/1_synth.log $(LOGS)/ci_func.log $(LOGS)/ci_shift.log; \
+	grep -H -E '(WARNING|ERROR) STA-.*(not found|no valid objects)' $(LOGS)/1_synth.log $(LOGS)/ci_func.log \
+		$(LOGS)/ci_shift.log; \
 		test $$? -eq 1
 	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=3_3_place_gp.odb
 

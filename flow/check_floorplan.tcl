@@ -332,6 +332,6 @@ if {$longest - $shortest > 1} {
 
 puts [format "check_floorplan: utilization %.3f, core %.1f x %.1f um" $utilization [microns [$core dx]] [microns [$core dy]]]
 if {[llength $failures] > 0} {
-  error "check_floorplan: [llength $failures] targets missed"
+  error "check_floorplan: missed [llength $failures]"
 }
 puts "check_floorplan: all targets met"

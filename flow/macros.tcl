@@ -21,7 +21,6 @@ if {[dict size $srams] != 8} {
 # Facing pairs in one column, 40 um in from the west core edge and starting at the south edge. The lower
 # SRAM of a pair is flipped (MX) so that its pins face up into the channel, the upper one (R0) faces down.
 # Channel and gap round up to whole rows, so every edge stays on the row grid.
-set width [[[dict get $srams 0] getMaster] getWidth]
 set height [[[dict get $srams 0] getMaster] getHeight]
 set channel [expr {$row_height * int(ceil((80.0 * $dbu + $height) / $row_height)) - $height}]
 set gap [expr {$row_height * int(ceil((10.0 * $dbu + $height) / $row_height)) - $height}]

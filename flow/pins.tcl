@@ -1,6 +1,4 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set core [$block getCoreArea]
 
 proc microns {value} {
@@ -50,9 +48,9 @@ set nearest 0
 for {set pair 0} {$pair < 4} {incr pair} {
   set bottom($pair) [[dict get $srams [expr {2 * $pair}]] yMax]
   set top($pair) [[dict get $srams [expr {2 * $pair + 1}]] yMin]
-  set centre [expr {($bottom($pair) + $top($pair)) / 2.0}]
-  set nearest_centre [expr {($bottom($nearest) + $top($nearest)) / 2.0}]
-  if {abs($centre - $middle) < abs($nearest_centre - $middle)} {
+  set center [expr {($bottom($pair) + $top($pair)) / 2.0}]
+  set nearest_center [expr {($bottom($nearest) + $top($nearest)) / 2.0}]
+  if {abs($center - $middle) < abs($nearest_center - $middle)} {
     set nearest $pair
   }
 }
@@ -84,7 +82,7 @@ set names [concat [bits pos_data 0 31] pos_valid por_n [bits paddr 0 11] psel pe
   [bits pwdata 0 31] [bits prdata 0 31] pready pslverr]
 place_edge north $names [expr {[microns [$core xMin]] + 20}] [expr {[microns [$core xMax]] - 20}]
 
-# test east of the column
+# test ports east of the column
 set names {test_mode scan_en}
 for {set chain 0} {$chain < 8} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -94,7 +92,7 @@ place_edge south $names [expr {$column_east + 20}] [expr {[microns [$core xMax]]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
     lappend unplaced [$bterm getName]
   }
 }

@@ -1,0 +1,36 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at slow_1p08V_125C in the ``func`` mode unless a record says
+otherwise; ``shift`` slacks are in the records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`r01_taps`
+     - 8ce6026
+     - synthesis at TAPS 3 to 6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r02_place`
+     - 8fe92e1
+     - detailed placement
+     - +0.037
+     - 0
+     - -0.446 (ideal clocks)
+     - 0.193 (global placement)
+     - 
+     - 911,136 (without the SRAMs)
