@@ -94,3 +94,28 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/dtp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 8
 
 ci: ci-function ci-place ci-early
+
+# project checks that sign-off does not make
+.PHONY: scan-check x-check latency-check
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST ?= build/checks/scan/dtp_place.v
+SCAN_CHAINS ?= $(FLOW_WORK)/reports/ihp-sg13g2/dtp/base/scan_chains.txt
+XCHECK_NETLIST ?=
+LATENCY_NETLIST ?=
+CHECK_THREADS ?= 4
+
+# The database is named by its absolute path, which no flow rule matches, so a stale database is never rebuilt
+# from here.
+build/checks/scan/dtp_place.v: $(abspath $(SCAN_ODB))
+	mkdir -p $(@D)
+	SCAN_ODB=$< SCAN_NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
+
+scan-check: $(SCAN_NETLIST)
+	python3 tests/scan/scan_check.py $(SCAN_NETLIST) $(SCAN_CHAINS) --work build/checks/scan --threads $(CHECK_THREADS)
+
+x-check:
+	python3 tests/xcheck/xcheck.py $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST)) --work build/checks/xcheck
+
+latency-check:
+	python3 tests/latency/latency_check.py $(if $(LATENCY_NETLIST),--netlist $(LATENCY_NETLIST)) \
+		--work build/checks/latency --threads $(CHECK_THREADS)

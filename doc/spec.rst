@@ -233,10 +233,10 @@ Step                                               Cycles      Clock
 matched filter (two stages)                        2           ck_servo
 next sample filtered and the peak decided          2           ck_servo
 burst framing, frame delivered                     1           ck_servo
-model: pairing, sums, product, clamp               4           ck_servo
+model: pairing and sums, product, clamp            3           ck_servo
 model: eight offsets, one a cycle, two stages      9           ck_servo
 mailbox: valid bit, select toggled                 2           ck_servo
-**servo side**                                     **20**      limit 40
+**servo side**                                     **19**      limit 40
 synchronizer                                       2           ck_data
 receiver registers                                 1           ck_data
 track registers                                    1           ck_data
@@ -244,8 +244,8 @@ phase accumulator at the next release              1           ck_data
 **data side**                                      **5**       limit 6
 =================================================  ==========  ===============
 
-The table gives the plan. Any stage may take more cycles if the servo side stays within 32 and the data side within
-6. A project script measures both on RTL and netlists.
+Any stage may take more cycles if the servo side stays within 32 and the data side within 6. ``make
+latency-check`` measures both at the ports on RTL and netlists.
 
 Configuration crossing
 ----------------------

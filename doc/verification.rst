@@ -133,6 +133,65 @@ with the kit's cell and SRAM models, for example::
 
 and each run is started from the repository root, for example ``obj_dir/Vdtp_tb +test=restart +period_ns=7.142``.
 
+Project checks
+--------------
+
+Three checks cover what neither the testbench nor sign-off looks at. Each is a script with a testbench of its own
+under ``tests/`` and a make target that takes the netlist to check as a variable. A script exits with 1 when the
+design fails and with 2 when the check cannot run, for example for a missing netlist, tool, chain report line or
+simulation verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Check
+     - What it proves
+     - How it fails
+   * - ``make scan-check`` (``SCAN_NETLIST``, ``SCAN_CHAINS``)
+     - Every chain traced in the netlist from ``scan_out`` back to ``scan_in`` holds the flops of the flow's chain
+       report in the reported order. In the shift mode each chain then delivers its own pseudo-random pattern at
+       ``scan_out`` after exactly its reported length, with no bit lost, repeated or taken from another chain.
+     - A broken, shortened or lengthened chain, chains crossed, or flops stitched in another order than the report
+       gives.
+   * - ``make x-check`` (``XCHECK_NETLIST``, the RTL when empty)
+     - From the assertion of ``por_n`` on, ``det_valid``, ``pos_valid``, ``pready``, ``pslverr`` and, in the
+       functional mode, ``scan_out`` are never X or Z for longer than 1 ps, through configuration, servo frames,
+       ADC traffic, a ``retune_req`` and a second ``por_n`` in mid-traffic.
+     - Each unknown output is printed with its time. A run that shows no ``det_valid``, ``pos_valid`` or
+       ``pslverr`` fails as well.
+   * - ``make latency-check`` (``LATENCY_NETLIST``, the RTL when empty)
+     - The trim loop latency is at most 8 ck_data cycles. The feedforward latency is at most 40 ck_servo cycles
+       up to the bank select toggle and at most 6 ck_data cycles from it to the phase of every track.
+     - A latency above its limit, outputs that follow no phase law with a delay of 4 to 12 cycles, or
+       measurements that no single split into servo and data cycles explains.
+
+Until the flow writes a netlist with scan, ``make scan-check`` writes one from the placed database
+(``SCAN_ODB``). It is simulated in Verilator with cell models that Yosys writes from the typical Liberty, a model of
+``sg13g2_slgcp_1``, which Liberty does not describe, and the kit's SRAM model. The 25 MHz tester clock drives all
+three clock ports with ``test_mode`` and ``scan_en`` at 1, and ``por_n`` is pulsed once while it runs. Icarus
+reproduces flops behind a clock tree poorly, so the shift is not simulated there.
+
+The four-state check runs in Icarus from the all-X start, with the kit's cell and SRAM models. The clocks run with
+``por_n`` high for about 100 ns before it asserts for at least 100 ns, and every input is driven from time 0.
+
+Both latencies are measured at the ports, so the same testbench runs on the RTL and on netlists. For the trim loop,
+eight closed loops run at an increment of exactly 1.0, where every track releases in every cycle. Each track's
+stream is chosen so that the phase laws with delays of 4 to 12 cycles give different outputs, and the track's
+outputs must match exactly one of them. The first output ``f`` that differs from the open loop's is the first whose
+read position includes a correction, that of output ``f - D - 1`` for a delay ``D``. Every output reaches
+``det_valid`` two cycles after its release, so the cycles between the ``det_valid`` of output ``f - D - 1`` and
+that of output ``f - 1`` are those from its release (E1) to the phase update (E8).
+
+For the feedforward latency, each fit steps the increment between 1.0 and about 1.067 with open loops. For each
+step and track, the script finds the last output released with the old increment by matching the outputs with the
+open-loop law. Its release edge is the phase update. The reference is the ck_servo edge that registers the sample
+of the later channel's last stripe of burst D. The bank select toggle is not seen at the ports, so the script tries
+every servo count ``N`` and counts the ck_data edges from ``N`` ck_servo cycles after the reference to the update.
+Over 14 fits at ck_data periods of 7.142 and 14.284 ns, whose edges never meet a ck_servo edge, only the true
+``N`` gives each track a constant count. Steps at which the track did not release in the cycle before are left
+out, since the update waits for a release.
+
 Not covered
 -----------
 

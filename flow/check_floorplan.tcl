@@ -128,10 +128,14 @@ set sides {
 set column_top [expr {[dict size $srams] == 8 ? [[[dict get $srams 7] getBBox] yMax] : [$core yMax]}]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
   if {[$bterm getSigType] ne "SIGNAL"} {
     continue
   }
+  if {[llength [$bterm getBPins]] == 0} {
+    miss "$name has no pin"
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
   set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
   if {$layer ni {Metal2 Metal3 Metal4 Metal5}} {
     miss "$name on $layer"
@@ -219,9 +223,6 @@ foreach cell $::env(FILL_CELLS) {
   }
 }
 
-# scan chains
-set placed $block
-
 proc through_buffers {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -269,21 +270,22 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# scan chains
 set domains {ck_data ck_data ck_data ck_data ck_data ck_data ck_servo pclk}
 set scan_flops 0
-foreach inst [$placed getInsts] {
+foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
 set chained 0
-set scan_en_net [[$placed findBTerm scan_en] getNet]
+set scan_en_net [[$block findBTerm scan_en] getNet]
 set enabled {}
 foreach load [through_buffers $scan_en_net] {
   dict set enabled $load 1
 }
 for {set chain 0} {$chain < 8} {incr chain} {
-  set net [[$placed findBTerm "scan_in\[$chain\]"] getNet]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length($chain) 0
   set last ""
   while {1} {

@@ -5,14 +5,18 @@ read_db $::env(RESULTS_DIR)/$::env(REPORT_DB)
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(SRAM_DIR)/lib/$::env(SRAM_NAME)_slow_1p08V_125C.lib
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(REPORT_PROPAGATED)]} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+
+# from the clock tree on, port delays take their reference pins and clocks are propagated
+set built [regexp {^[4-6]_} $::env(REPORT_DB)]
+if {$built} {
+  set ::clock_tree_built 1
 }
+read_sdc $::env(REPORT_SDC)
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 
 foreach clock [all_clocks] {
   set name [get_name $clock]

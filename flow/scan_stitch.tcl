@@ -98,17 +98,19 @@ for {set chain 0} {$chain < 6} {incr chain} {
 lappend chains [chain_order $flops(ck_servo)]
 lappend chains [chain_order $flops(pclk)]
 
-# A chain that ended on a synchronizer's first stage would capture scan data into it as a crossing, so the
-# last flop that is not one moves to the end.
+# A chain that ended on a synchronizer's first stage would capture scan data into it as a crossing, and one
+# that ended on an SRAM read capture flop would show the SRAM's unknown output at scan_out until its first
+# read. The last flop that is neither moves to the end.
 for {set chain 0} {$chain < 8} {incr chain} {
   set order [lindex $chains $chain]
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *meta_q* [[lindex $order $index] getName]]} {
+    set name [[lindex $order $index] getName]
+    if {![string match *meta_q* $name] && ![string match *read_data_q* $name]} {
       break
     }
   }
   if {$index < 0} {
-    error "scan: chain $chain holds only synchronizer flops"
+    error "scan: chain $chain holds no flop that may end it"
   }
   set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   lset chains $chain $order
