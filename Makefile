@@ -23,8 +23,8 @@ final: $(RESULTS)/6_final.gds
 SYNTH_INPUTS := $(RTL) flow/config.mk constraints/dtp_func.sdc
 FLOORPLAN_INPUTS := flow/die_area.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_insert.tcl flow/macros.tcl \
 	flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl
-CTS_INPUTS := flow/post_cts.tcl
+PLACE_INPUTS := flow/post_global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl
+CTS_INPUTS := flow/post_cts.tcl flow/clock_balance.tcl flow/mode_repair.tcl constraints/dtp_shift.sdc
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when they change.
 define stamp
@@ -53,8 +53,13 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha256
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# The tree step repairs in func, then shift hold and func again each in a session of its own.
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=flow/mode_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_hold REPAIR_MODE=shift \
+		REPAIR_SDC=constraints/dtp_shift.sdc REPAIR_INPUT=4_1_cts.odb REPAIR_OUTPUT=4_2_shift_hold.odb
+	$(ORFS) run RUN_SCRIPT=flow/mode_repair.tcl RUN_LOG_NAME_STEM=4_3_func REPAIR_MODE=func \
+		REPAIR_SDC=constraints/dtp_func.sdc REPAIR_INPUT=4_2_shift_hold.odb REPAIR_OUTPUT=4_cts.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) do-route
@@ -78,6 +83,24 @@ check-floorplan: $(RESULTS)/3_place.odb
 timing-%: $(RESULTS)/%.odb
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$*_func REPORT_DB=$*.odb REPORT_SDC=constraints/dtp_func.sdc
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$*_shift REPORT_DB=$*.odb REPORT_SDC=constraints/dtp_shift.sdc
+
+# clock tree and reset timing on a stage's database, at each corner in both modes, with REPORT_SPEF once routed
+.PHONY: clock-report reset-report
+REPORT_DB ?= 4_cts.odb
+REPORT_CORNERS ?= slow fast
+REPORT_SPEF ?=
+report_modes = status=0; \
+	for corner in $(REPORT_CORNERS); do for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$${mode}_$${corner} REPORT_DB=$(REPORT_DB) \
+			REPORT_CORNER=$$corner REPORT_SDC=constraints/dtp_$$mode.sdc REPORT_SPEF=$(REPORT_SPEF) || status=1; \
+	done; done; \
+	exit $$status
+
+clock-report:
+	@$(call report_modes,clock_report)
+
+reset-report:
+	@$(call report_modes,reset_report)
 
 # generated sources and vectors equal their generators' output
 .PHONY: generated ci-function ci-early ci
@@ -119,3 +142,39 @@ x-check:
 latency-check:
 	python3 tests/latency/latency_check.py $(if $(LATENCY_NETLIST),--netlist $(LATENCY_NETLIST)) \
 		--work build/checks/latency --threads $(CHECK_THREADS)
+
+# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes
+VIEWS := build/views
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout VIEWS_DIR=$(CURDIR)/$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+		VIEW_CORNER=slow_1p08V_125C VIEW_SRAM_CORNER=slow_1p08V_125C
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_typ VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+		VIEW_CORNER=typ_1p20V_25C VIEW_SRAM_CORNER=typ_1p20V_25C
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+		VIEW_CORNER=fast_1p32V_m40C VIEW_SRAM_CORNER=fast_1p32V_m55C
+	cp $(RESULTS)/6_final.gds $(VIEWS)/dtp.gds
+	cp constraints/dtp_func.sdc constraints/dtp_shift.sdc $(VIEWS)/
+
+# the whole sign-off of the routed block, then the project's own checks on the final layout
+FINAL_NETLIST := build/checks/dtp_final.v
+.PHONY: signoff own-checks
+$(FINAL_NETLIST): $(RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	SCAN_ODB=$(abspath $<) SCAN_NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
+
+own-checks: $(FINAL_NETLIST)
+	status=0; \
+	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) x-check XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) latency-check LATENCY_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
+
+signoff: $(RESULTS)/6_final.gds views
+	status=0; \
+	signoff run signoff/dtp.toml -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -54,7 +54,7 @@ export PDN_TCL = flow/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # clock tree and repair
 export CTS_CLUSTER_SIZE = 8

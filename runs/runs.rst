@@ -34,3 +34,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0.193 (global placement)
      - 
      - 911,136 (without the SRAMs)
+   * - :doc:`r03_route_signoff`
+     - db9bc68
+     - GDS, whole sign-off
+     - +0.214
+     - 0
+     - -0.037 func, -0.841 shift
+     - 0 (global route)
+     - 0
+     - 1,036,425

@@ -18,6 +18,12 @@ sdc = ["constraints/dtp_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# the workload's steady window, eight samples per cycle
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

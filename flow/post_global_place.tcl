@@ -1,0 +1,2 @@
+source flow/capture_flops.tcl
+source flow/scan_stitch.tcl
