@@ -8,47 +8,53 @@ register file holds the configuration, and a controller owns the ck_data root cl
 synchronizers. Clocks are ck_data (140 MHz), ck_servo (50 MHz) and pclk (40 MHz), in a functional and a scan shift
 mode.
 
-![placed block](doc/images/dtp_placed.png)
+![routed block](doc/images/dtp_routed.png)
 
-The picture shows the placed block of run r02: the SRAM column with its facing pairs on the west side, the tracks
-east of it and the servo side and register file in the north band.
+The routed block of run r03 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and the
+ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the servo
+side and register file in the north band with the APB pins, and the scan pins on the south edge.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given in each run record (`runs/`). A blank result has not been
-measured yet.
+Figures come from the runs named; each run record in `runs/` gives its commit. Run r03 is the first whole
+sign-off, on commit db9bc68.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 samples per ck_data cycle | 8.000 | bench `workload`, signoff bench |
-| Logic cells (buffers and ties aside) | estimate 32,000, at most 96,000 | 54,834 at TAPS 3 | r01 |
-| Setup, slow corner, func, ck_data 7.142 ns | slack >= 0 | +0.037 ns placed, ideal clocks | r02 |
-| Setup, slow corner, func, ck_servo 20 ns | slack >= 0 | +9.435 ns placed | r02 |
-| Setup, slow corner, func, pclk 25 ns | slack >= 0 | +2.275 ns placed | r02 |
-| Setup, slow corner, shift, 40 ns | slack >= 0 | +19.325 ns placed | r02 |
-| Hold, slow and fast corners | slack >= 0 | -0.446 ns placed, before the clock tree | r02 |
-| Insertion delay, each domain | 2.7 ns | | |
-| Clock skew | 0.5 ns ck_data, 0.8 ns others | | |
-| Recovery and removal, every reset pin | slack >= 0 | | |
-| Trim loop latency | 8 ck_data cycles | 7 by design | spec |
-| Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data in a unit bench | spec |
-| Static IR drop | 3% per rail | | |
-| Utilization at the floorplan | 52% | 52.2% | r02 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | signoff coverage |
+| Throughput | 8 samples per ck_data cycle | 8.000 | r03, bench `workload` |
+| Logic cells (buffers and ties aside) | estimate 32,000, at most 96,000 | 54,800 at TAPS 3 | r03, size |
+| Setup, func, slow / typical / fast | slack >= 0 | +0.214 / +1.044 / +1.473 ns | r03 |
+| Hold, func, slow / typical / fast | slack >= 0 | -0.015 / -0.007 / -0.037 ns (missed) | r03 |
+| Setup, shift, slow | slack >= 0 | +19.280 ns | r03 |
+| Hold, shift, slow / typical / fast | slack >= 0 | -0.841 / -0.577 / -0.414 ns (missed) | r03 |
+| Slew, capacitance, fanout | Liberty limits | 9 SRAM outputs at up to 84 fF, 4 clock buffers with fanout 16, one net at 2.74 ns (missed) | r03 |
+| Insertion delay, each domain | 2.7 ns | ck_data 2.87 ns (missed), ck_servo 1.68 ns, pclk 2.12 ns, at slow | r03, signoff clock arrival |
+| Clock skew | 0.5 ns ck_data, 0.8 ns others | not measured by the project's script yet | |
+| Recovery and removal, every reset pin | slack >= 0 | met in signoff's slack check; the project's report is not written yet | r03 |
+| Trim loop latency | 8 ck_data cycles | 7 | r03, `make latency-check` on the final netlist |
+| Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data | r03, `make latency-check` |
+| Static IR drop | 3% per rail | 0.16% (1.9 mV) | r03, ir |
+| DRC and LVS | none | 0 markers, LVS clean | r03 |
+| Utilization at the floorplan | 52% | 52.2% (58.9% after routing) | r02, r03 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | r03 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | r03 |
 
 ## State
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, `doc/integration.rst`), the review table
 (`doc/design_review.rst`), the RTL of every unit, the reference model and the self-checking testbench, whose eight
-runs pass on the RTL; the constraints of both modes; the flow through placement, with the SRAM column, pins, grid
-and eight scan chains; placed timing at the slow corner within the target in both modes.
+runs pass on the RTL and on both netlists; the constraints of both modes; the flow to GDS with the SRAM column,
+pins, grid, eight scan chains and the capture flip-flops at the SRAM pins; the scan shift, four-state and latency
+checks, which pass on the final netlist of r03.
 
-Open:
+Open, each listed in `signoff/pending` with its figure:
 
-- clock tree, routing, GDS and a whole sign-off run; the hand-off views;
-- the project's own scripts for latency, clock skew and slew, scan shift, the four-state check after reset, and the
-  recovery and removal report;
+- hold in the shift mode, where one test clock drives three trees of different insertion delay, and a few hold
+  misses in func after routing;
+- the ck_data insertion delay, the fanout of four clock buffers and one enable net's slew;
+- the record of a passing whole run in `runs/signoff.csv`;
+- the project's clock report (insertion delay, skew and clock slew by leaf kind) and recovery and removal report;
+- the hand-off views, built by `make views` but not yet run;
 - two control mutants survive (the buffer write enable stuck at 1, and the request answer flag in `dtp_regs`); no
   input within the interface rules was found that shows either;
 - the trim loop overshoots and slips a cycle after a start 0.3 sample or more early (seen on the model's test
@@ -71,5 +77,7 @@ It checks the generated sources, runs `signoff run signoff/dtp.toml --only lock,
 runs the flow through global placement with the constraint, macro, supply, floorplan and scan checks, and runs
 `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, and `make timing-3_place` for the slow
-corner timing of a stage. Builds go to `build/`.
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`; `make views` for the hand-off views
+(GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the
+routed block and the project's checks on it; `make scan-check`, `x-check`, `latency-check`; and
+`make timing-3_place` for the slow corner timing of a stage. Builds go to `build/`.
