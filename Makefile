@@ -24,7 +24,8 @@ SYNTH_INPUTS := $(RTL) flow/config.mk constraints/dtp_func.sdc
 FLOORPLAN_INPUTS := flow/die_area.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_insert.tcl flow/macros.tcl \
 	flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/post_global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl
-CTS_INPUTS := flow/post_cts.tcl flow/clock_balance.tcl flow/mode_repair.tcl constraints/dtp_shift.sdc
+CTS_INPUTS := flow/parasitics.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/mode_repair.tcl \
+	constraints/dtp_shift.sdc
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when they change.
 define stamp
@@ -84,7 +85,8 @@ timing-%: $(RESULTS)/%.odb
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$*_func REPORT_DB=$*.odb REPORT_SDC=constraints/dtp_func.sdc
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$*_shift REPORT_DB=$*.odb REPORT_SDC=constraints/dtp_shift.sdc
 
-# clock tree and reset timing on a stage's database, at each corner in both modes, with REPORT_SPEF once routed
+# Clock tree and reset timing on a stage's database, at each corner in both modes. A routed database needs
+# REPORT_SPEF, where % stands for the corner (global route: $(RESULTS)/5_1_grt_%.spef).
 .PHONY: clock-report reset-report
 REPORT_DB ?= 4_cts.odb
 REPORT_CORNERS ?= slow fast
@@ -92,7 +94,8 @@ REPORT_SPEF ?=
 report_modes = status=0; \
 	for corner in $(REPORT_CORNERS); do for mode in func shift; do \
 		$(ORFS) run RUN_SCRIPT=flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$${mode}_$${corner} REPORT_DB=$(REPORT_DB) \
-			REPORT_CORNER=$$corner REPORT_SDC=constraints/dtp_$$mode.sdc REPORT_SPEF=$(REPORT_SPEF) || status=1; \
+			REPORT_CORNER=$$corner REPORT_SDC=constraints/dtp_$$mode.sdc \
+			REPORT_SPEF=$(subst %,$${corner},$(REPORT_SPEF)) || status=1; \
 	done; done; \
 	exit $$status
 

@@ -57,13 +57,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 
 # clock tree and repair
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# On Metal4 and Metal5 a clock buffer drives 450 um. At 100 um every branch was nine to eleven buffers deep.
+export CTS_BUF_DISTANCE = 450
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # routing and fill
+export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
