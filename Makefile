@@ -87,7 +87,7 @@ timing-%: $(RESULTS)/%.odb
 
 # Clock tree and reset timing on a stage's database, at each corner in both modes. A routed database needs
 # REPORT_SPEF, where % stands for the corner (global route: $(RESULTS)/5_1_grt_%.spef).
-.PHONY: clock-report reset-report
+.PHONY: clock-report reset-report sram-hold
 REPORT_DB ?= 4_cts.odb
 REPORT_CORNERS ?= slow fast
 REPORT_SPEF ?=
@@ -180,4 +180,14 @@ signoff: $(RESULTS)/6_final.gds views
 	status=0; \
 	signoff run signoff/dtp.toml -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# func only: in shift the SRAMs are disabled and their inputs untimed
+sram-hold:
+	@status=0; \
+	for corner in $(REPORT_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=flow/sram_hold.tcl RUN_LOG_NAME_STEM=sram_hold_$${corner} REPORT_DB=$(REPORT_DB) \
+			REPORT_CORNER=$$corner REPORT_SDC=constraints/dtp_func.sdc \
+			REPORT_SPEF=$(subst %,$${corner},$(REPORT_SPEF)) || status=1; \
+	done; \
 	exit $$status

@@ -20,100 +20,104 @@ Bench runs are named as in :doc:`verification`. Findings S1 to S4 come from a se
        and every track ends at the same lag.
      - high
      - An output is released only when the window's newest sample lies at or behind ``W - OFF``.
-     - bench ``increments``: 1.02 and 1.25, two tracks at different offsets, lag and output rate checked. Open.
+     - bench ``increments``: 1.02 and 1.25 with eight offsets, lag and output rate checked. Passes on RTL and
+       netlists (r03).
    * - R2
      - Two divisions in series on the feedforward path take 42 to 60 ck_servo cycles against 40.
      - high
      - No division on the feedforward path: the increment is ``RATE`` times the burst interval, offsets come by
        multiplication, and the dividers serve only ``pos_data``. The spec gives each stage its cycle count.
-     - latency script on RTL and netlists. Open.
+     - ``make latency-check``: 19 ck_servo and 5 ck_data cycles on RTL and on the final netlist of r03.
    * - R3
      - ``retune_req`` clears the receiver's select copy, so after about half the restarts no bank loads and the
        tracks run on reset increments.
      - high
      - After each ck_data reset the receiver loads the bank that the synchronized select names, once it has
        settled, whatever its value.
-     - bench ``restart``: even and odd select counts at release. Open.
+     - bench ``restart``: even and odd select counts at release. Passes (r03).
    * - R4
      - A release before the model uses the new data-rate constant loads a bank with the old increment, and the
        tracks overrun until the next frame.
      - medium
      - A commit makes the model republish from its last fit, and ``STATUS.PUBLISHED`` tells the controller when.
-     - bench ``restart``: releases one ck_servo cycle after ``PUBLISHED``. Open.
+     - bench ``restart``: releases one ck_servo cycle after ``PUBLISHED``. Passes (r03).
    * - R5
      - A back-to-back APB write after a commit lands while a destination loads its shadow, which takes old, new or
        mixed bits. The load at reset release reads pclk registers with no synchronizer.
      - high
      - Staging registers, a committed copy frozen until every destination acknowledges, further commits held, and a
        load at reset release only on an answered request.
-     - bench ``apb`` and ``resets``; signoff crossings. Open.
+     - bench ``apb`` and ``resets``; signoff crossings. All pass (r03).
    * - R6
      - ``retune_req`` clears a ck_data status snapshot and its toggle in mid-transfer, so pclk reads zeros, two
        captures or none.
      - medium
      - Snapshot and toggle are reset by ``por_n`` only; pclk discards ck_data snapshots while that domain is in
        reset; error flags are sticky in pclk.
-     - bench ``resets``: ``retune_req`` in each cycle of a status transfer. Open.
+     - bench ``resets``: ``retune_req`` in 32 cycles around a status transfer. Passes (r03).
    * - R7
      - Counting the root gate as a sink makes the ck_data skew limit fail by construction.
      - medium
      - Insertion delay and skew are measured from the port to leaf clock pins; the raw-clock flip-flops sit on a
        branch delayed to match.
-     - skew script on the clock-tree and routed databases. Open.
+     - ``make clock-report`` at slow and fast: met at the clock tree and at global route (r04).
    * - R8
      - ``por_n`` under an asynchronous bound reaches nearly every reset pin in ``shift`` through the test bypass, so
        recovery has no latency and removal is unchecked there.
      - high
      - In ``shift`` ``por_n`` is a tester input on the test clock with input delays and no exception. The
        asynchronous bound stands in ``func`` only, where it reaches only synchronizer flip-flops.
-     - ``signoff run --only timing`` and the recovery and removal report. Open.
+     - signoff slack in both modes at three corners: recovery and removal met (r03). ``make reset-report``:
+       6,450 of 6,452 reset pins timed in shift, the other two tied to their level (r04).
    * - R9
      - The SRAM has no conflict handling, and an unclamped offset beyond the usable depth makes every restart
        overrun.
      - medium
      - Usable lag range 16 to 480, offsets clamped to 16 to 448 with a status bit, overrun at 480, and an assertion
        that the ports never address one word in a cycle.
-     - bench ``offsets``: each bound plus and minus four samples; assertion in every run. Open.
+     - bench ``offsets``: each bound plus and minus four samples; assertion in every run. Passes (r03).
    * - R10
      - An offset change applied one phase step at a time takes twelve ck_data cycles against six.
      - medium
      - Superseded by S1: an offset change moves no read position. The increment reaches the phase five cycles
        after the bank toggle.
-     - bench ``offsets``: the largest offset change; latency script. Open.
+     - bench ``offsets``: the largest offset change; ``make latency-check``, 5 ck_data cycles. Passes (r03).
    * - R11
      - ABC's buffers would double the synthesized cell count.
      - low
      - Logic cells are counted without buffers and ties, ``TAPS`` is chosen from that count, and the outline is
        sized from the synthesis at the chosen ``TAPS``.
-     - synthesis counts at each ``TAPS`` tried; ``signoff run --only size``. Open.
+     - synthesis counts at TAPS 3 to 6 (r01); signoff size, 54,800 logic cells (r03). Passes.
    * - R12
      - SRAM input hold at real clock slews is about 1.0 ns at the slow corner, more than first stated.
      - low
      - Figures corrected in the plan and spec.
-     - hold on every SRAM input at both corners after the clock tree, in the run records. Open.
+     - ``make sram-hold`` on the routed database of r03, placement parasitics: worst 0.144 ns at the slow and
+       0.070 ns at the fast corner. Met.
    * - S1
      - A locked track whose offset changes from 130 to 133 moves back three samples and repeats three symbols, then
        skips them when the offset returns; each refetch adds lag that never drains at an increment of 1.0.
      - high
      - A new offset acts only through the release rule. The read position is set from the offset only at an
        overrun restart.
-     - bench ``offsets``: offset steps on a running track, outputs equal to the model's. Open.
+     - bench ``offsets``: steps of three samples on running tracks, no output repeated or skipped. Passes (r03).
    * - S2
      - A ck_data restart answered by a commit copies half-written staging registers into use.
      - high
      - A request is answered by resending the committed copy. Only a ``COMMIT`` write copies staging.
-     - bench ``apb``: staging written without a commit across a restart. Open.
+     - bench ``apb``: staging written without a commit across a restart. Passes (r03).
    * - S3
      - After ``por_n`` the receiver's first load takes the mailbox's reset contents as a prediction and ``det_valid``
        rises.
      - high
      - Each bank has a valid bit, cleared by ``por_n`` and set only by a fit. A track counts a bank as loaded only
        if it was valid.
-     - bench ``resets``: ADC traffic before the first servo frame keeps ``det_valid`` low. Open.
+     - bench ``resets``: ADC traffic before the first servo frame keeps ``det_valid`` low. Passes (r03).
    * - S4
      - ``retune_req`` just before a status snapshot loads lets it capture a mix of cleared and live bits, and an
        asynchronously closed root gate can pass a short pulse.
      - medium
      - The root gate closes through a two-flop synchronizer on the raw ck_data. The snapshot's toggle flips one
        cycle after the load, from a pending flip-flop that ``retune_req`` clears.
-     - bench ``resets``: ``retune_req`` in each cycle of a status transfer. Open.
+     - bench ``resets``: ``retune_req`` in 32 cycles around a status transfer. Passes (r03). The metastable
+       case itself is not simulated.
