@@ -428,3 +428,10 @@ Full scan in the ``shift`` mode uses eight chains of ``sg13g2_sdfrbpq_1`` flip-f
 on ck_servo and 7 on pclk, balanced within a domain. No chain crosses a clock domain or ends on a synchronizer's first
 stage. In ``shift`` the tester's 25 MHz clock drives all three clock ports, ``test_mode`` and ``scan_en`` are 1, the
 SRAMs' memory enables are held low, every reset follows ``por_n`` and every clock gate is open.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8fe92e1, with ``TAPS`` = 3. The frozen outline is a die of 1316.64 by 1969.38 um
+(2.593 mm2) with a core of 1301.28 by 1954.26 um. A later change of the RTL needs a reason from a report, a review
+or a failing test, given in its commit and in the run record that follows it.

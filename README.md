@@ -61,7 +61,7 @@ Open, each listed in `signoff/pending` with its figure:
   streams), and its integrator then winds up; the loop design is not changed yet;
 - the servo channel's sample registers are enabled by a D-input hold and not clock gated.
 
-The design is not signed off.
+The RTL is frozen at commit 8fe92e1 (`doc/spec.rst`, RTL freeze). The design is not signed off.
 
 ## Use
 
