@@ -97,8 +97,9 @@ proc pad {pin target} {
   if {![llength $leaves]} {
     return 0
   }
+  # buffer and net names differ, since Verilog allows no instance and net of one name
   while {$target - [latest_of $leaves] >= $::pad_step} {
-    insert_buffer -buffer_cell $::pad_cell -load_pins $pin -buffer_name clkpad -net_name clkpad
+    insert_buffer -buffer_cell $::pad_cell -load_pins $pin -buffer_name clkpad_buf -net_name clkpad_net
     incr count
   }
 
@@ -114,7 +115,7 @@ proc pad {pin target} {
   }
   if {$branches && [llength $direct]} {
     while {$target - [latest_of $direct] >= $::pad_step} {
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $direct -buffer_name clkpad -net_name clkpad
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $direct -buffer_name clkpad_buf -net_name clkpad_net
       incr count
     }
   }
@@ -141,7 +142,7 @@ foreach pin $::tree_pins {
   set size [expr {([llength $sorted] + $groups - 1) / $groups}]
   for {set index 0} {$index < [llength $sorted]} {incr index $size} {
     set group [lmap entry [lrange $sorted $index [expr {$index + $size - 1}]] {lindex $entry 1}]
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group -buffer_name clksplit -net_name clksplit
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group -buffer_name clksplit_buf -net_name clksplit_net
     incr split
   }
 }
