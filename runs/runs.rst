@@ -43,3 +43,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,036,425
+   * - :doc:`r04_balanced_tree`
+     - 13abb45
+     - GDS, whole sign-off (netlist checks stopped)
+     - -0.060
+     - -0.060
+     - met in both modes
+     - 0 (global route)
+     - 
+     - 
