@@ -52,3 +52,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 
      - 
+   * - :doc:`r05_signoff`
+     - 392e773
+     - GDS, whole sign-off
+     - -0.060
+     - -0.060
+     - +0.005 func, +0.018 shift
+     - 0 (global route)
+     - 0
+     - 1,000,821

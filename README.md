@@ -10,34 +10,35 @@ mode.
 
 ![routed block](doc/images/dtp_routed.png)
 
-The routed block of run r03 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and the
+The routed block of run r04 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and the
 ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the servo
 side and register file in the north band with the APB pins, and the scan pins on the south edge.
 
 ## Targets and results
 
-Figures come from the runs named; each run record in `runs/` gives its commit. Run r03 is the first whole
-sign-off, on commit db9bc68.
+Figures come from the runs named; each run record in `runs/` gives its commit. Run r05 is the latest whole
+sign-off, on commit 392e773.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 samples per ck_data cycle | 8.000 | r03, bench `workload` |
-| Logic cells (buffers and ties aside) | estimate 32,000, at most 96,000 | 54,800 at TAPS 3 | r03, size |
-| Setup, func, slow / typical / fast | slack >= 0 | +0.214 / +1.044 / +1.473 ns | r03 |
-| Hold, func, slow / typical / fast | slack >= 0 | -0.015 / -0.007 / -0.037 ns (missed) | r03 |
-| Setup, shift, slow | slack >= 0 | +19.280 ns | r03 |
-| Hold, shift, slow / typical / fast | slack >= 0 | -0.841 / -0.577 / -0.414 ns (missed) | r03 |
-| Slew, capacitance, fanout | Liberty limits | 9 SRAM outputs at up to 84 fF, 4 clock buffers with fanout 16, one net at 2.74 ns (missed) | r03 |
-| Insertion delay, each domain | 2.7 ns | ck_data 2.87 ns (missed), ck_servo 1.68 ns, pclk 2.12 ns, at slow | r03, signoff clock arrival |
-| Clock skew | 0.5 ns ck_data, 0.8 ns others | not measured by the project's script yet | |
-| Recovery and removal, every reset pin | slack >= 0 | met in signoff's slack check; the project's report is not written yet | r03 |
-| Trim loop latency | 8 ck_data cycles | 7 | r03, `make latency-check` on the final netlist |
-| Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data | r03, `make latency-check` |
-| Static IR drop | 3% per rail | 0.16% (1.9 mV) | r03, ir |
-| DRC and LVS | none | 0 markers, LVS clean | r03 |
-| Utilization at the floorplan | 52% | 52.2% (58.9% after routing) | r02, r03 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | r03 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | r03 |
+| Throughput | 8 samples per ck_data cycle | 8.000 | r05, bench `workload` |
+| Logic cells (buffers and ties aside) | estimate 32,000, at most 96,000 | 54,800 at TAPS 3 | r05, size |
+| Setup, func, slow / typical / fast | slack >= 0 | -0.060 (missed, one endpoint) / +1.433 / +1.754 ns | r05 |
+| Hold, func, slow / typical / fast | slack >= 0 | +0.144 / +0.068 / +0.005 ns | r05 |
+| Setup, shift, slow | slack >= 0 | +19.061 ns | r05 |
+| Hold, shift, slow / typical / fast | slack >= 0 | +0.166 / +0.078 / +0.018 ns | r05 |
+| Slew, capacitance, fanout | Liberty limits | 5 SRAM address pins at up to 0.718 ns against 0.595 (missed); capacitance and fanout met | r05 |
+| A buffer at each switching port | every port | 10 scan ports without one (missed) | r05 |
+| Insertion delay, each domain, slow | 2.7 ns | ck_data 2.369, ck_servo 2.304, pclk 2.324 ns | r05, `make clock-report` |
+| Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.428, 0.360, 0.336 ns | r05, `make clock-report` |
+| Recovery and removal, every reset pin | slack >= 0 | 6,450 of 6,452 pins timed (two tied), worst removal 0.117 ns at fast | r05, `make reset-report` |
+| Trim loop latency | 8 ck_data cycles | 7 | r05, `make latency-check` on the final netlist |
+| Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data | r05, `make latency-check` |
+| Static IR drop | 3% per rail | 0.14% (1.6 mV) | r05, ir |
+| DRC and LVS | none | 0 markers, LVS clean | r05 |
+| Utilization at the floorplan | 52% | 52.2% (57.5% after routing) | r02, r05 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | r05 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.3% branches | r05 |
 
 ## State
 
@@ -45,16 +46,13 @@ Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, `doc/integration
 (`doc/design_review.rst`), the RTL of every unit, the reference model and the self-checking testbench, whose eight
 runs pass on the RTL and on both netlists; the constraints of both modes; the flow to GDS with the SRAM column,
 pins, grid, eight scan chains and the capture flip-flops at the SRAM pins; the scan shift, four-state and latency
-checks, which pass on the final netlist of r03.
+checks, the clock, reset and SRAM hold reports, which pass on the final layout of r05; the hand-off views
+(`make views`).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending` with its figure where signoff judges it:
 
-- hold in the shift mode, where one test clock drives three trees of different insertion delay, and a few hold
-  misses in func after routing;
-- the ck_data insertion delay, the fanout of four clock buffers and one enable net's slew;
-- the record of a passing whole run in `runs/signoff.csv`;
-- the project's clock report (insertion delay, skew and clock slew by leaf kind) and recovery and removal report;
-- the hand-off views, built by `make views` but not yet run;
+- one setup endpoint at -0.060 ns at the slow corner, five SRAM address pins over their slew limit, and ten scan
+  ports without a port buffer (r05); no ECO stage on the routed database has been applied yet;
 - two control mutants survive (the buffer write enable stuck at 1, and the request answer flag in `dtp_regs`); no
   input within the interface rules was found that shows either;
 - the trim loop overshoots and slips a cycle after a start 0.3 sample or more early (seen on the model's test
