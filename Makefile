@@ -174,6 +174,9 @@ own-checks: $(FINAL_NETLIST)
 	$(MAKE) x-check XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) latency-check LATENCY_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) clock-report REPORT_DB=6_final.odb REPORT_SPEF=$(abspath $(RESULTS))/6_final.spef || status=1; \
+	$(MAKE) reset-report REPORT_DB=6_final.odb REPORT_SPEF=$(abspath $(RESULTS))/6_final.spef || status=1; \
+	$(MAKE) sram-hold REPORT_DB=6_final.odb REPORT_SPEF=$(abspath $(RESULTS))/6_final.spef || status=1; \
 	exit $$status
 
 signoff: $(RESULTS)/6_final.gds views
