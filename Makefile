@@ -164,9 +164,9 @@ views: $(RESULTS)/6_final.gds
 # the whole sign-off of the routed block, then the project's own checks on the final layout
 FINAL_NETLIST := build/checks/dtp_final.v
 .PHONY: signoff own-checks
-$(FINAL_NETLIST): $(RESULTS)/6_final.odb
+$(FINAL_NETLIST): $(RESULTS)/6_final.gds
 	mkdir -p $(@D)
-	SCAN_ODB=$(abspath $<) SCAN_NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
+	SCAN_ODB=$(abspath $(RESULTS))/6_final.odb SCAN_NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
 
 own-checks: $(FINAL_NETLIST)
 	status=0; \
