@@ -109,3 +109,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# frozen outline, 1316.64 x 1969.38 um
+[[goal]]
+figure = "die_area_um2"
+max = 2592965
