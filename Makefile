@@ -10,7 +10,7 @@ FLOORPLAN_AREA := $(FLOW_WORK)/floorplan_area.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(RTL)"
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan FORCE
+.PHONY: synth floorplan place cts route final eco ci-place check-floorplan FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -18,6 +18,7 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
+eco: $(RESULTS)/7_eco.gds
 
 # stage inputs, by content
 SYNTH_INPUTS := $(RTL) flow/config.mk constraints/dtp_func.sdc
@@ -146,10 +147,41 @@ latency-check:
 	python3 tests/latency/latency_check.py $(if $(LATENCY_NETLIST),--netlist $(LATENCY_NETLIST)) \
 		--work build/checks/latency --threads $(CHECK_THREADS)
 
+# ECO on the routed block: the func repairs, then shift hold, each pass routed before the next extraction. Every
+# session prints the worst slack and the electrical misses of its mode at each corner (eco: lines in its log).
+# In shift the routed hold buffers came out up to 50 ps short of their estimate, and the 40 ns test clock leaves
+# room for the wider margin there.
+ECO_HOLD_MARGIN_func ?= 0.03
+ECO_HOLD_MARGIN_shift ?= 0.08
+ECO_DISPLACEMENT ?= 50 20
+ECO_BUFFER ?= sg13g2_buf_4
+eco_run = $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_STEP=$(2) ECO_MODE=$(3) \
+	ECO_SDC=constraints/dtp_$(3).sdc ECO_INPUT=$(4) ECO_OUTPUT=$(5) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(3)) \
+	ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)" ECO_BUFFER=$(ECO_BUFFER)
+
+$(eval $(call stamp,eco,flow/eco.tcl constraints/dtp_func.sdc constraints/dtp_shift.sdc))
+
+$(RESULTS)/7_1_func.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha256
+	$(call eco_run,7_0_report_shift,report,shift,6_final.odb)
+	$(call eco_run,7_0_report_func,report,func,6_final.odb)
+	$(call eco_run,7_1_func,repair,func,6_final.odb,7_1_func.odb)
+
+$(RESULTS)/7_eco.odb: $(RESULTS)/7_1_func.odb
+	$(call eco_run,7_2_report_shift,report,shift,7_1_func.odb)
+	$(call eco_run,7_2_shift,repair,shift,7_1_func.odb,7_eco.odb)
+	$(call eco_run,7_3_report_func,report,func,7_eco.odb)
+	$(call eco_run,7_3_report_shift,report,shift,7_eco.odb)
+	@grep -h "^eco: [67]_[a-z0-9]* " $(LOGS)/7_0_report_*.log $(LOGS)/7_3_report_*.log
+
+$(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.odb
+	$(ORFS) do-klayout_tech do-klayout
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_4_stream ECO_STEP=stream ECO_INPUT=7_eco.def \
+		ECO_OUTPUT=7_eco.gds
+
 # hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes
 VIEWS := build/views
 .PHONY: views
-views: $(RESULTS)/6_final.gds
+views: $(RESULTS)/7_eco.gds
 	mkdir -p $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout VIEWS_DIR=$(CURDIR)/$(VIEWS)
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_DIR=$(CURDIR)/$(VIEWS) \
@@ -158,15 +190,15 @@ views: $(RESULTS)/6_final.gds
 		VIEW_CORNER=typ_1p20V_25C VIEW_SRAM_CORNER=typ_1p20V_25C
 	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_DIR=$(CURDIR)/$(VIEWS) \
 		VIEW_CORNER=fast_1p32V_m40C VIEW_SRAM_CORNER=fast_1p32V_m55C
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dtp.gds
+	cp $(RESULTS)/7_eco.gds $(VIEWS)/dtp.gds
 	cp constraints/dtp_func.sdc constraints/dtp_shift.sdc $(VIEWS)/
 
 # the whole sign-off of the routed block, then the project's own checks on the final layout
 FINAL_NETLIST := build/checks/dtp_final.v
 .PHONY: signoff own-checks
-$(FINAL_NETLIST): $(RESULTS)/6_final.gds
+$(FINAL_NETLIST): $(RESULTS)/7_eco.gds
 	mkdir -p $(@D)
-	SCAN_ODB=$(abspath $(RESULTS))/6_final.odb SCAN_NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
+	SCAN_ODB=$(abspath $(RESULTS))/7_eco.odb SCAN_NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
 
 own-checks: $(FINAL_NETLIST)
 	status=0; \
@@ -174,12 +206,12 @@ own-checks: $(FINAL_NETLIST)
 	$(MAKE) x-check XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) latency-check LATENCY_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) clock-report REPORT_DB=6_final.odb REPORT_SPEF=$(abspath $(RESULTS))/6_final.spef || status=1; \
-	$(MAKE) reset-report REPORT_DB=6_final.odb REPORT_SPEF=$(abspath $(RESULTS))/6_final.spef || status=1; \
-	$(MAKE) sram-hold REPORT_DB=6_final.odb REPORT_SPEF=$(abspath $(RESULTS))/6_final.spef || status=1; \
+	$(MAKE) clock-report REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
+	$(MAKE) reset-report REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
+	$(MAKE) sram-hold REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
 	exit $$status
 
-signoff: $(RESULTS)/6_final.gds views
+signoff: $(RESULTS)/7_eco.gds views
 	status=0; \
 	signoff run signoff/dtp.toml -j 8 || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -67,6 +67,11 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
+# The resizer's wire estimate put the SRAM address nets 12% under their routed slew (0.572 against 0.650 ns
+# in r05, a delay cell driving 84 fF), so the repairs keep that much margin to the limits.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
+
 # routing and fill
 export POST_GLOBAL_ROUTE_TCL = flow/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -116,6 +116,16 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lset chains $chain $order
 }
 
+# port buffers
+# Global placement buffers the ports before this hook, when the RTL still leaves scan_in unread and ties
+# scan_out low, so these ports get their buffers here. The stitching below reaches past them.
+for {set chain 0} {$chain < 8} {incr chain} {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$net getName]] -buffer_name scan_port
+  }
+}
+
 # stitching
 set scan_en [input_net scan_en]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]

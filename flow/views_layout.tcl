@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RESULTS_DIR)/7_eco.odb
 set views $::env(VIEWS_DIR)
 
 # parasitics by the platform's extraction rules

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dtp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/dtp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/dtp/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/dtp/base/7_eco.odb"
+gds = "build/flow/results/ihp-sg13g2/dtp/base/7_eco.gds"
 
 [[mode]]
 name = "func"
