@@ -146,6 +146,7 @@ module dtp #(
     dtp_servo_channel u_servo (
       .clk           (ck_servo),
       .rst_n         (rst_servo_n[c]),
+      .scan_en       (scan_en),
       .sample        (servo_data[8*c+:8]),
       .strobe        (servo_strobe),
       .servo_thresh  (servo_thresh),

@@ -1,6 +1,7 @@
 module dtp_servo_channel (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  sample,
   input  logic        strobe,
   input  logic [12:0] servo_thresh,
@@ -28,14 +29,22 @@ module dtp_servo_channel (
   end
 
   // sample history and count
+  logic        sample_clk;
   logic [55:0] history_q;
   logic [15:0] count_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dtp_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (strobe_q),
+    .test_enable (scan_en),
+    .gclk        (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       history_q <= '0;
       count_q   <= '0;
-    end else if (strobe_q) begin
+    end else begin
       history_q <= {history_q[47:0], sample_q};
       count_q   <= count_q + 16'd1;
     end
@@ -75,6 +84,7 @@ module dtp_servo_channel (
   end
 
   // filter stage 2: full sum and the two previous outputs
+  logic               filter_clk;
   logic signed [12:0] filter_new_q;
   logic signed [12:0] filter_mid_q;
   logic signed [12:0] filter_old_q;
@@ -83,7 +93,14 @@ module dtp_servo_channel (
   logic               filter_primed_q;
   logic               stage2_valid_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dtp_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (stage1_valid_q),
+    .test_enable (scan_en),
+    .gclk        (filter_clk)
+  );
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       filter_new_q     <= '0;
       filter_mid_q     <= '0;
@@ -91,7 +108,7 @@ module dtp_servo_channel (
       filter_time_q    <= '0;
       filter_started_q <= 1'b0;
       filter_primed_q  <= 1'b0;
-    end else if (stage1_valid_q) begin
+    end else begin
       filter_new_q     <= 13'(front_q) + 13'(back_q);
       filter_mid_q     <= filter_new_q;
       filter_old_q     <= filter_mid_q;
@@ -131,12 +148,13 @@ module dtp_servo_channel (
   end
 
   // burst framing
-  logic [1:0]  burst_q;
-  logic [3:0]  taken_q;
-  logic [15:0] last_time_q;
-  logic [15:0] time_a_q;
-  logic [15:0] time_b_q;
-  logic [15:0] time_c_q;
+  logic             stripe_clk;
+  logic [1:0]       burst_q;
+  logic [3:0]       taken_q;
+  logic [15:0]      last_time_q;
+  logic [2:0]       time_clk;
+  logic [2:0]       time_load;
+  logic [2:0][15:0] time_q;
 
   logic [15:0] gap;
   logic        gap_error;
@@ -158,31 +176,47 @@ module dtp_servo_channel (
     frame_done = stripe_q && burst_done && burst == 2'd3;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dtp_clock_gate u_stripe_gate (
+    .clk         (clk),
+    .enable      (stripe_q),
+    .test_enable (scan_en),
+    .gclk        (stripe_clk)
+  );
+
+  always_ff @(posedge stripe_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_q     <= '0;
       taken_q     <= '0;
       last_time_q <= '0;
-      time_a_q    <= '0;
-      time_b_q    <= '0;
-      time_c_q    <= '0;
-    end else if (stripe_q) begin
+    end else begin
       last_time_q <= stripe_time_q;
       burst_q     <= burst_done ? burst + 2'd1 : burst;
       taken_q     <= burst_done ? 4'd0 : taken;
-      if (first && burst == 2'd0) begin
-        time_a_q <= stripe_time_q;
-      end
-      if (first && burst == 2'd1) begin
-        time_b_q <= stripe_time_q;
-      end
-      if (first && burst == 2'd2) begin
-        time_c_q <= stripe_time_q;
+    end
+  end
+
+  // burst times A, B and C
+  for (genvar k = 0; k < 3; k++) begin : g_time
+    assign time_load[k] = stripe_q && first && burst == 2'(k);
+
+    dtp_clock_gate u_time_gate (
+      .clk         (clk),
+      .enable      (time_load[k]),
+      .test_enable (scan_en),
+      .gclk        (time_clk[k])
+    );
+
+    always_ff @(posedge time_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        time_q[k] <= '0;
+      end else begin
+        time_q[k] <= stripe_time_q;
       end
     end
   end
 
   // frame delivery
+  logic        frame_clk;
   logic        frame_valid_q;
   logic        framing_error_q;
   logic [15:0] frame_ta_q;
@@ -199,15 +233,22 @@ module dtp_servo_channel (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  dtp_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_done),
+    .test_enable (scan_en),
+    .gclk        (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_ta_q <= '0;
       frame_ab_q <= '0;
       frame_ac_q <= '0;
-    end else if (frame_done) begin
-      frame_ta_q <= time_a_q;
-      frame_ab_q <= time_b_q - time_a_q;
-      frame_ac_q <= time_c_q - time_a_q;
+    end else begin
+      frame_ta_q <= time_q[0];
+      frame_ab_q <= time_q[1] - time_q[0];
+      frame_ac_q <= time_q[2] - time_q[0];
     end
   end
 
