@@ -24,7 +24,7 @@ eco: $(RESULTS)/7_eco.gds
 SYNTH_INPUTS := $(RTL) flow/config.mk constraints/dtp_func.sdc
 FLOORPLAN_INPUTS := flow/die_area.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan_insert.tcl flow/macros.tcl \
 	flow/pins.tcl flow/pdn.tcl
-PLACE_INPUTS := flow/post_global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := flow/post_global_place.tcl flow/capture_flops.tcl flow/scan_stitch.tcl flow/spares.tcl
 CTS_INPUTS := flow/parasitics.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/mode_repair.tcl \
 	constraints/dtp_shift.sdc
 

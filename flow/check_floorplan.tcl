@@ -332,6 +332,103 @@ if {$longest - $shortest > 1} {
   miss "ck_data chains from $shortest to $longest flops"
 }
 
+# spares by kind and band, inputs tied
+set spare_kinds {inv 1 nand2 1 nor2 1 buf 1 dff 0}
+set bands {north channel0 channel1 channel2 channel3}
+for {set track 0} {$track < 8} {incr track} {
+  lappend bands track$track
+}
+set spares_by_kind {}
+set spares_by_band {}
+foreach kind [dict keys $spare_kinds] {
+  dict set spares_by_kind $kind 0
+}
+foreach band $bands {
+  dict set spares_by_band $band 0
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([a-z0-9]+)_\d+$} [$inst getName] -> kind]} {
+    continue
+  }
+  if {[string match tie* $kind]} {
+    if {![$inst isDoNotTouch]} {
+      miss "spare [$inst getName] is not dont_touch"
+    }
+    continue
+  }
+  if {![dict exists $spare_kinds $kind]} {
+    miss "spare [$inst getName] of unknown kind"
+    continue
+  }
+  dict incr spares_by_kind $kind
+  if {[dict get $spare_kinds $kind] && ![$inst isDoNotTouch]} {
+    miss "spare [$inst getName] is not dont_touch"
+  }
+  if {![dict get $spare_kinds $kind] && [$inst isDoNotTouch]} {
+    miss "spare flop [$inst getName] is dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set tied 0
+    if {[$iterm getNet] ne "NULL"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[regexp {^sg13g2_tie(lo|hi)$} [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      miss "spare [$inst getName]/[[$iterm getMTerm] getName] is not tied"
+    }
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set band none
+  if {$y > $column_top} {
+    set band north
+  } elseif {[dict size $srams] == 8} {
+    set column [[dict get $srams 0] getBBox]
+    set nearest ""
+    dict for {track sram} $srams {
+      set sram_box [$sram getBBox]
+      set distance [expr {abs(([$sram_box yMin] + [$sram_box yMax]) / 2 - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set closest $track
+      }
+    }
+    if {$x > [$column xMax]} {
+      set band track$closest
+    } elseif {$x > [$column xMin]} {
+      set pair [expr {$closest / 2}]
+      if {$y > [[[dict get $srams [expr {2 * $pair}]] getBBox] yMax]
+          && $y < [[[dict get $srams [expr {2 * $pair + 1}]] getBBox] yMin]} {
+        set band channel$pair
+      }
+    }
+  }
+  if {$band eq "none"} {
+    miss "spare [$inst getName] outside the bands"
+    continue
+  }
+  dict incr spares_by_band $band
+}
+puts "spares by kind: $spares_by_kind"
+puts "spares by band: $spares_by_band"
+dict for {kind count} $spares_by_kind {
+  if {$count == 0} {
+    miss "no spare $kind"
+  }
+}
+dict for {band count} $spares_by_band {
+  if {$count == 0} {
+    miss "no spares in $band"
+  }
+}
+
 puts [format "check_floorplan: utilization %.3f, core %.1f x %.1f um" $utilization [microns [$core dx]] [microns [$core dy]]]
 if {[llength $failures] > 0} {
   error "check_floorplan: missed [llength $failures]"

@@ -12,12 +12,41 @@ set failures {}
 
 # constraints
 sta::redirect_string_begin
-check_setup -verbose
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
+  -generated_clocks
 set setup_report [sta::redirect_string_end]
 puts $setup_report
 if {[string trim $setup_report] ne ""} {
   lappend failures "check_setup"
 }
+
+# The spare flops' clocks are tied low, which OpenSTA reports as unclocked even under case analysis. They are
+# the only unclocked registers allowed.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set clock_report [sta::redirect_string_end]
+set tied_clocks 0
+foreach line [split $clock_report "\n"] {
+  if {[string trim $line] eq "" || [regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    continue
+  }
+  set tied 0
+  if {[regexp {^\s+(spare_dff_\d+)/CLK$} $line -> name]} {
+    set net [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    incr tied_clocks
+  } else {
+    puts $line
+    lappend failures "unclocked: [string trim $line]"
+  }
+}
+puts "ci: $tied_clocks spare flops with the clock tied low"
 sta::redirect_string_begin
 report_checks -unconstrained -format end -path_delay max
 set unconstrained [sta::redirect_string_end]
