@@ -68,7 +68,8 @@
       "+test=offsets",
       "+test=apb",
       "+test=servo",
-      "+test=trim"
+      "+test=trim",
+      "+test=crossings"
     ]
   },
   "spec": "doc/spec.rst",

@@ -137,27 +137,88 @@ decision ``d = +1`` for ``y >= 0`` and ``-1`` otherwise::
 
     e      = d[n] * y[n-1] - d[n-1] * y[n]            (no update for the first output after a start)
     prop   = (e * KP) >>> 4
-    integ  = clamp(integ + ((e * KI) >>> 8), -16384, 16383)
-    corr   = clamp(prop + integ, -16384, 16383)
+    acc    = acc + e * KI, or 0 if the sum leaves -2^22 to 2^22 - 1          (units of 2^-24 sample)
+    corr   = clamp(prop + (acc >>> 8), -16384, 16383)
 
-``KP`` and ``KI`` are the track's ``TRIM_GAIN`` fields. With both at 0 the loop is open and ``corr`` stays 0.
+``KP`` and ``KI`` are the track's ``TRIM_GAIN`` fields. With both at 0 the loop is open and ``corr`` stays 0. The
+integral ``acc`` keeps the eight fraction bits of ``e * KI / 256``. Rounding each step towards minus infinity instead
+would bias it by half a unit per output, which moves the lock point late by ``128 / (KI * Kd)`` sample (1.2 samples
+at ``KI`` = 1) and ramps the integral of a slipping loop until it saturates.
 
 ============  ===========================================================================
 Edge          Register loaded (output ``n`` released at E1)
 ============  ===========================================================================
 E4            slicer: ``y[n]``, ``d[n]``, the previous output's ``y`` and ``d``, and the timing error ``e``
-E5            ``e`` and ``(e * KI) >>> 8``
-E6            ``prop`` and ``integ``
+E5            ``e`` and ``e * KI``
+E6            ``prop`` and ``acc``
 E7            the step ``clamp(INC - corr, 0, 0x1FFFF)``
 E8            ``R``, at the next release: the first phase update that includes output ``n``
 ============  ===========================================================================
 
 The loop's latency from the interpolator's input register (E1) to the phase update is 7 ck_data cycles, within the
 limit of 8. Every stage closes in one period, since the latency is fixed by loop stability. A release uses the
-step that stands at its edge, which holds the ``corr`` of the latest output that has reached E7. While a track
-releases in every cycle, output ``m`` is therefore interpolated at::
+step that stands at its edge, which holds the ``corr`` of the latest output released at least 7 cycles earlier.
+While a track releases in every cycle, output ``m`` is therefore interpolated at::
 
     R[m+1] = R[m] + clamp(INC - c[m-7], 0, 0x1FFFF)          (c[j] = corr after output j, 0 before output 0)
+
+With a negative ``corr`` the read position can gain a whole sample on the writes. The lag then drops below ``OFF``
+and the release waits a cycle, and the next one takes the correction of the latest output released 7 or more cycles
+before it.
+
+Working range
+^^^^^^^^^^^^^
+
+Near lock the mean timing error is ``Kd * tau``, where ``tau`` is the time in samples by which the output lies after
+the symbol centre. On the model's signal (random symbols of amplitude ``A`` through a raised cosine pulse with a
+roll-off of 0.5, interpolated with ``TAPS`` = 3) ``Kd`` is 98 to 110 per sample at ``A`` = 72, about ``1.46 A``,
+depending on the phase ``p``. The 3-tap interpolator is one-sided at mid phases, so the lock point lies 0 to 0.13
+sample after the symbol centre. The figures below are for ``A`` = 72 (``Kd`` = 105).
+
+Linearized, the loop has the proportional gain ``a = Kd KP / 2^20`` and the integral gain ``b = Kd KI / 2^24`` in
+samples per output and sample of phase error. With the 7-cycle delay and ``e`` formed from two outputs, its
+characteristic equation is::
+
+    2 z^8 (z - 1)^2 + (a (z - 1) + b z) (z + 1) = 0
+
+The dominant pair has ``wn = sqrt(b)`` and a damping ``zeta`` of about ``a / (2 sqrt(b)) = KP sqrt(Kd) / (512
+sqrt(KI))``, which the roots confirm up to ``zeta`` = 1, where the pair becomes real. The other eight roots have a
+magnitude of at most 0.73 in the damped range, so they decay to half within three outputs.
+
+================================  ================================================================================
+Property                          Range
+================================  ================================================================================
+Stable                            ``KI < 2 KP``. At ``KI = 2 KP`` the delay leaves the dominant pair undamped.
+                                  The proportional path alone is stable up to ``KP`` = 1,870, seven times the
+                                  largest field value.
+Damped, 0.7 <= ``zeta`` <= 1.4    ``KP >= 64`` and ``(KP / 70)^2 <= KI <= (KP / 35)^2``: ``KI`` 1 to 3 at ``KP`` =
+                                  64, 3 to 13 at 128, 13 to 53 at 255
+Pull-in, start phase error        every start phase, up to half a sample either way, for every damped gain pair.
+                                  The loop settles on one of the two lock points next to its start.
+Pull-in, increment error          ``|INC error| <= a / 4 = Kd KP / 2^22`` per output with any start phase:
+                                  0.0016 at ``KP`` = 64, 0.0032 at 128, 0.0064 at 255
+================================  ================================================================================
+
+The pull-in figures come from closed-loop runs of the reference model at the corners of the damped band, with
+start phases of 0 and 0.45 sample either way for the increment errors. Loops at twice these increment errors slip.
+
+Since ``a`` and ``b`` scale with ``Kd``, ``zeta`` scales with the square root of the signal amplitude and the
+increment pull-in with the amplitude. A higher ``KI`` within the band shortens the time in which an increment error
+is taken up, and a lower one adds less noise to the phase.
+
+The feedforward sets ``R`` with fraction 0 at a start and at an overrun restart, and ``OFF`` is a whole number of
+samples, so it leaves a start phase error of up to half a sample either way, which every damped gain pair pulls in.
+Each AC interval is measured in whole servo samples, so ``INC`` may be off by ``2 / ACS`` of itself, plus 2^-16
+from the rate product. A loop therefore takes up the increment error of the feedforward when ``KP >= 2^23 / (Kd
+ACS)``, that is ``KP`` of at least 133 at ``ACS`` = 600 and 67 at ``ACS`` = 1,200.
+
+Outside the range a loop can slip. Underdamped gains overshoot past the unstable point after an early start, and an
+increment error beyond the pull-in range makes the phase slip repeatedly. The mean timing error over a slip is not 0
+with the 3-tap interpolator, so the integral of a slipping loop drifts. It restarts from 0 whenever it would leave
+its range of ``corr`` = -16384 to 16383 (a quarter sample per output), so the correction stays bounded and the loop
+begins its acquisition again. A loop that holds ``corr`` positive lets the lag grow, and the overrun restart at a lag
+of 481 clears it and is reported in ``OVERRUN``. One that holds ``corr`` negative releases less than once a cycle,
+waiting for the lag, until its integral restarts.
 
 Servo path
 ----------
@@ -244,8 +305,9 @@ phase accumulator at the next release              1           ck_data
 **data side**                                      **5**       limit 6
 =================================================  ==========  ===============
 
-Any stage may take more cycles if the servo side stays within 32 and the data side within 6. ``make
-latency-check`` measures both at the ports on RTL and netlists.
+``make latency-check`` measures both sides and the trim loop at the ports on RTL and netlists. It fails on a count
+over its limit and on any count other than the design's (19 and 5 here, 7 for the trim loop), so that a changed
+pipeline is seen.
 
 Configuration crossing
 ----------------------
@@ -420,6 +482,53 @@ south edge.
 The power grid has Metal1 follow-pin rails, vertical TopMetal1 straps as the block's supply pins, and horizontal
 Metal5 straps over each SRAM that cross its Metal4 supply pins and join TopMetal1. Signals route on Metal2 to Metal5,
 and TopMetal2 is left to the chip.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries 260 spare cells, 0.47% of its 54,798 logic cells (buffers and tie cells not counted), so that a
+later functional fix can be made in the metal layers alone. They are created after global placement and scan
+stitching, and the detailed placer legalizes them with the rest. The spares stand in 40 clusters, each one row of
+cells around its own ``sg13g2_tiehi`` and ``sg13g2_tielo``, and every second cluster also holds a flip-flop. Each
+cell is named ``spare_<kind>_<n>``, and its output is left open.
+
+=======  ===================  =====  ==========================================
+Kind     Cell                 Count  Inputs
+=======  ===================  =====  ==========================================
+inv      ``sg13g2_inv_2``     80     low
+nand2    ``sg13g2_nand2_1``   80     high
+nor2     ``sg13g2_nor2_1``    40     low
+buf      ``sg13g2_buf_8``     40     low
+dff      ``sg13g2_dfrbpq_1``  20     ``D`` and ``CLK`` low, ``RESET_B`` high
+=======  ===================  =====  ==========================================
+
+The clusters are spread over the bands in proportion to their area. A track's band lies east of its SRAM and reaches
+halfway to the neighbouring SRAMs, a channel lies between the keep-outs of a pair, and the north band spans the core
+above the column. The clusters of a band sit on a regular grid, 280 um apart in a track's band and 217 by 248 um in
+the north band, each on the row nearest to its grid point.
+
+==============  ===================  ========  =================
+Band            Clusters             Spares    Flip-flops
+==============  ===================  ========  =================
+track 0 to 7    3 in each            19 or 20  1 or 2 in each
+channel 0 to 3  1 in each            6 or 7    1 in channels 0, 2
+north           12 (6 by 2)          78        6
+==============  ===================  ========  =================
+
+The gates and tie cells are dont_touch, so that the resizer leaves them alone. The flip-flops are not, because a
+dont_touch flip-flop stops the clock tree builder. A spare flip-flop's clock is tied low and its reset held inactive,
+so it is never a sink of a clock tree and adds no load, skew or hold repair to ck_data. A fix that uses one connects
+its ``CLK`` to a leaf clock net of its domain and its ``RESET_B`` to that domain's reset, and the clock report is
+then rerun on the patched block.
+
+A metal-only fix works on the routed database and moves no cell. The dont_touch flag of each spare that is used must
+be cleared first, because OpenDB refuses to disconnect a pin (ODB-0370) or delete an instance (ODB-0362) that has
+it. The spare's inputs are then moved from its tie net to the logic and its output to the loads, after which the
+touched nets are rerouted incrementally and the block is signed off again.
+
+``check_floorplan`` counts the spares by kind and by band. It fails when a kind is missing, a band holds none, a
+gate or tie cell lacks dont_touch, a flip-flop has it, or an input of a spare is not driven by a tie cell. The CI
+constraint check accepts unclocked registers only at the tied clock pins of spare flip-flops.
 
 Test
 ----

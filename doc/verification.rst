@@ -14,11 +14,11 @@ A track is modelled as the sequence of outputs that it releases. With the trim l
 output ``m`` is the interpolation at ``m x INC`` of the samples taken since the track's reset, whatever the cycle in
 which it leaves, so the testbench compares each track's ``det_data`` bytes on ``det_valid`` in order and counts them
 when the stream has drained. The count follows from the release rule with the final offset. With the loop closed the
-model applies the phase law of the trim loop, which holds while the track releases in every cycle. The generator
-therefore checks for each closed-loop stream that the read position never runs a whole sample ahead, that the lag
-stays below the overrun bound and that the loop has settled by the end of the stream. A loop that slips a whole
-sample winds its integrator up and drifts further, so such a stream is replaced. A track that is meant to overrun
-is compared up to shortly before the overrun.
+model applies the phase law of the trim loop to a stream of one sample a cycle from the track's start, including the
+cycles in which a release waits for the lag. Every closed-loop stream is fixed by its seed and kept whatever its
+outcome. For a stream within the working range of :doc:`spec` the generator stops with an error if the loop leaves
+the two lock points next to its start, has not settled within a quarter sample over its last 500 outputs, or
+restarts its integral. A track that is meant to overrun is compared up to shortly before the overrun.
 
 The servo side is modelled sample by sample: matched filter, stripe detection, burst framing, pairing of the two
 channels' frames, the fit, position and velocity, and the republish of the last fit on each commit. It gives the
@@ -32,6 +32,12 @@ Testbench
 ck_data runs at ``+period_ns`` (7.142 ns unless given) and at twice that period for 70 MHz. ck_servo (20 ns) and pclk
 (25 ns) start at random phases. Inputs change at the falling edge of their clock and outputs are sampled there too.
 The APB3 master issues back-to-back transfers, so a setup phase directly follows the previous access phase.
+
+The phases of the ck_data stops and restarts and the length of the junk phase before the first reset are drawn
+from ``+seed`` (1 unless given), which every run prints first. The expected outputs do not depend on them. Every
+restart and every reset starts the tracks from sample 0, and the bank and configuration that they load are the same
+at every phase, so one vector file serves every seed. Junk data, the clock phases at time 0 and the strobe gaps
+come from the simulator's ``$urandom`` and do not follow the seed.
 
 Every run starts with ``por_n`` asserted after the clocks have run for about 100 ns. Each reset stage and clock gate
 then holds a defined value, so the reset reaches every flip-flop as an edge, also from a random initial state.
@@ -73,12 +79,9 @@ The times are wall-clock times of the RTL simulation on one thread at ``TAPS`` =
        and ``FIGURE steady_from_ns`` and ``steady_to_ns`` for the power window.
      - 0.1
    * - ``+test=restart``
-     - Twenty stops of ck_data at random phases, restarted alternately at 70 and 140 MHz. For each, ``retune_req``
-       rises, the clock stops, ``RATE`` for the new rate is committed, ``retune_req`` falls one ck_servo cycle after
-       ``STATUS.PUBLISHED`` and the clock restarts. The stream from sample 0 then gives the model's outputs at
-       increments 1.0 and 1.75. Releases with even and odd bank select counts, no servo frame lost, fewer than
-       50,000 ck_data cycles in all.
-     - 0.5
+     - Twenty stops of ck_data, ten restarted at 70 and ten at 140 MHz in an order drawn from the seed, with
+       frames on ck_servo throughout (see Restart).
+     - 2.0
    * - ``+test=resets``
      - ``por_n`` for 100 ns from a random state, alone in mid-traffic, and together with ``retune_req``, each
        followed by an APB transfer, a servo strobe and an ADC sample in the first cycle after the reset, with no
@@ -87,7 +90,7 @@ The times are wall-clock times of the RTL simulation on one thread at ``TAPS`` =
        transfer of track 7's overrun, each followed by a stream from sample 0. ``retune_req`` ignored in test mode.
        ``OVERRUN`` only for track 7, and its clear. The ``por_n`` alone lands while ck_servo applies a commit, and
        ``BUSY`` must fall after every ``por_n``.
-     - 1.0
+     - 2.1
    * - ``+test=increments``
      - Increments 1.02 and 1.25 with eight different offsets, from frames of 7,469 samples from A to C, so that the
        burst sum (0x3A5A) sets bits 12 and 13. Outputs, output rate within 0.5 % of 8/``INC``, and
@@ -112,11 +115,141 @@ The times are wall-clock times of the RTL simulation on one thread at ``TAPS`` =
        step.
      - 0.3
    * - ``+test=trim``
-     - Closed loops with eight gain pairs against the phase law, one loop driven into saturation until its track
-       overruns, with ``OVERRUN`` for that track only. Then, after a retune, all eight loops with a small ``KP``
-       driven to the upper clamp of the correction and on to the lower one, with corrections a few units inside
-       each clamp, and the lag kept between the offset and the overrun bound.
-     - 0.2
+     - Four streams of 3,000 to 4,000 samples at an increment of 1.0, each with its own gains for every track.
+       Gain pairs at the corners of the damped range (``KP`` 64 to 255) from start phases up to half a sample
+       either way, and one loop driven by a slip pattern until its track overruns, with ``OVERRUN`` for that track
+       only. Then, each from sample 0 after a retune, symbol periods off by the whole increment pull-in range
+       (``Kd KP / 2^22``) in both directions, loops outside the range (underdamped or unstable gains, twice the
+       increment pull-in), seven of which slip and one restarts its integral, and loops driven to both clamps of
+       the correction.
+     - 0.9
+   * - ``+test=crossings``
+     - Both resets together for 100 ns from a random state. ``retune_req`` of 100 ns at 30 points across a bank
+       select toggle, each followed by a ``COMMIT`` write in the first pclk cycle and a stream from sample 0 that
+       must use the new bank. ``por_n`` of 100 ns at 72 points across a commit, every third together with
+       ``retune_req``, with an APB write offered and withdrawn during each.
+     - 5.1
+
+Restart
+-------
+
+A restart follows the retune sequence of :doc:`integration`. ``retune_req`` rises at a random time and ck_data stops
+0 to 4 cycles and 0 to 7 ns later, after a whole cycle. While it is stopped, ``RATE`` for the new rate is committed,
+``STATUS.PUBLISHED`` and ``DATA_RESET`` are read, and at least one frame pair is fitted. ck_data then restarts at the
+new rate at a random phase, in most restarts 1 to 6 cycles before ``retune_req`` falls and otherwise up to 20 ns
+after it. ``retune_req`` falls at least two ck_servo cycles after ``PUBLISHED`` is read. The first ADC sample comes
+in the first cycle after the tracks leave reset, and the stream of 1,100 samples gives the model's outputs at
+increments 1.75 (140 MHz) and 1.0 (70 MHz).
+
+Each restart prints the phases of the last ck_data edge before the stop and of the first after it against ck_servo,
+the frames sent and fitted since the previous stop, and the outputs checked and the errors of its stream. Frames are
+counted at samples 100 to 582 of a frame pair, where no fit is in flight, and the fit count must equal the frame
+count at every stop. The run also needs releases with even and odd bank select counts and fails at 50,000 ck_data
+cycles or more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Seed
+     - ck_data cycles
+     - Frames sent, fitted
+     - Fitted while stopped
+     - Restarts at 140, 70 MHz
+     - Outputs checked
+     - Result
+   * - 1 to 5
+     - 27,103 to 27,125
+     - 32, 32
+     - 20
+     - 10, 10
+     - 130,310
+     - pass
+   * - 6, random initial state
+     - 27,138
+     - 32, 32
+     - 20
+     - 10, 10
+     - 130,310
+     - pass
+   * - 7, ``+period_ns=7.5``
+     - 26,911
+     - 32, 32
+     - 20
+     - 10, 10
+     - 130,310
+     - pass
+   * - 1, final netlist of r05
+     - 27,103
+     - 32, 32
+     - 20
+     - 10, 10
+     - 130,310
+     - pass
+
+Over seeds 1 to 5 the stop phases spread from 0.10 to 19.55 ns and the restart phases from 0.01 to 19.89 ns of the
+ck_servo period. The RTL runs were made with ``obj_dir/Vdtp_tb +test=restart +seed=N``, the random initial state
+with ``+verilator+rand+reset+2 +verilator+seed+6`` on a build with ``--x-initial unique``, and the netlist run with
+``python3 tests/bench/bench_netlist.py build/checks/dtp_final_r05.v +test=restart+seed=1``.
+
+Reset tests
+-----------
+
+Both resets are 100 ns long in every test below, the minimum of :doc:`integration`, unless the test needs a long
+one. Junk is offered to every port while its domain is in reset, so a port that accepts a transfer in reset shifts
+the sample numbering or the filter history and fails the next comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Requirement
+     - Test
+     - Run
+   * - ``por_n`` alone in mid-traffic
+     - after a commit that ck_servo is applying, with servo frames and ADC samples; 72 times across a commit with a
+       stream, servo strobes and an APB write
+     - ``resets``, ``crossings``
+   * - ``retune_req`` alone in mid-traffic
+     - at 32 points of a stream with track 7 overrunning and frames running; at every restart
+     - ``resets``, ``restart``
+   * - APB and data access in the first cycle after ``por_n``
+     - APB write in the first pclk setup phase, servo sample 0 and ADC sample 0 in their first cycles, after every
+       ``por_n`` (73 in ``crossings``)
+     - ``resets``, ``crossings``
+   * - APB and data access in the first cycle after ``retune_req``
+     - ADC sample 0 in the first cycle after every retune; a ``COMMIT`` write in the first pclk cycle
+     - ``resets``, ``restart``, ``crossings``
+   * - Minimum length, alone
+     - ``por_n`` alone (48 of the sweep), ``retune_req`` alone (every retune but the long one)
+     - ``resets``, ``crossings``
+   * - Minimum length, together
+     - 24 of the ``por_n`` sweep, one in mid-traffic, and the first reset from a random state
+     - ``resets``, ``crossings``
+   * - From a random start state
+     - ``por_n`` alone (``resets``) and together with ``retune_req`` (``crossings``) after junk on every port
+     - ``resets``, ``crossings``
+   * - In each cycle of ``dtp_cfg_rx``
+     - ``retune_req`` at 30 points 5 ns apart after a ``COMMIT``; ``por_n`` at 72 points 6.1 ns apart across a
+       commit to both destinations
+     - ``resets``, ``crossings``
+   * - In each cycle of ``dtp_status_tx``
+     - ``retune_req`` at 32 ck_data cycles around the snapshot that carries an overrun; the snapshots run without a
+       break, so the ``por_n`` sweep meets every cycle of both senders
+     - ``resets``, ``crossings``
+   * - In each cycle of the mailbox
+     - ``retune_req`` from 40 ns before a bank select toggle to 76 ns after, 4 ns apart; ``por_n`` across the
+       republish that each commit of the sweep causes
+     - ``crossings``
+   * - No port accepts a transfer in reset
+     - ADC samples and servo strobes offered in every reset; an APB write held during ``por_n``, with ``pready``
+       low and ``OFFSET_BASE`` at its reset value after it; a ``COMMIT`` during a long retune that does not wait
+       for ck_data
+     - all three
+
+The steps of each sweep are shorter than the ck_data period, so each cycle of a transfer is met at least once. The
+``por_n`` sweep with ``retune_req`` is 18.3 ns apart, which meets each ck_servo and pclk cycle but not each ck_data
+cycle.
 
 Building and running
 --------------------
@@ -131,7 +264,20 @@ with the kit's cell and SRAM models, for example::
       $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
       rtl/*.sv tb/dtp_tb.sv
 
-and each run is started from the repository root, for example ``obj_dir/Vdtp_tb +test=restart +period_ns=7.142``.
+and each run is started from the repository root, for example ``obj_dir/Vdtp_tb +test=restart +seed=3``.
+Verilator stops at the first ``$error`` unless ``+verilator+error+limit+1000`` is given, and the run then prints
+no verdict. A random initial state needs ``--x-initial unique`` in the build and ``+verilator+rand+reset+2`` in the
+run.
+From a random initial state, with junk on every port before the first reset, ``resets``, ``crossings`` and
+``restart`` pass on the RTL for seeds 1 to 3 (``+seed=N +verilator+rand+reset+2 +verilator+seed+N``).
+
+``tests/bench/bench_netlist.py`` builds the same testbench on a netlist, with cell models that Yosys writes from the
+typical Liberty, ``tests/scan/sg13g2_slgcp_1.v`` and the kit's SRAM model, and runs the given runs, for example::
+
+    python3 tests/bench/bench_netlist.py build/checks/dtp_final.v +test=restart+seed=2 +test=crossings \
+      --work build/checks/bench --threads 3
+
+It exits with 1 when a run fails and with 2 when the build fails or a run ends without a verdict.
 
 Project checks
 --------------
@@ -191,6 +337,72 @@ every servo count ``N`` and counts the ck_data edges from ``N`` ck_servo cycles 
 Over 14 fits at ck_data periods of 7.142 and 14.284 ns, whose edges never meet a ck_servo edge, only the true
 ``N`` gives each track a constant count. Steps at which the track did not release in the cycle before are left
 out, since the update waits for a release.
+
+Checks seen to fail
+-------------------
+
+Each check that the project writes has been run on one bad input, made from the repository and the final layout
+(``6_final.odb``, ``6_final.spef`` and ``3_place.odb`` or ``3_3_place_gp.odb``), and must fail on it.
+``tests/negative/run.sh`` rebuilds every input under ``build/negative`` and runs the check through its own make
+target, from a folder that links the repository so that the logs and work folders of the check stay there. A case
+passes only when the target exits non-zero and the check prints its expected line, and a check that cannot run
+counts as a miss. The script exits with 1 on any miss. It is run by hand as ``make negative-checks`` or
+``tests/negative/run.sh [case ...]``, takes about 50 minutes with 3 threads (``NEGATIVE_THREADS``) and is not part
+of CI. The netlist cases use the netlist written from ``6_final.odb``, and the layout cases pass the database by its
+path with ``REPORT_SPEF`` set to ``6_final.spef``. The floorplan and CI cases copy the databases into their folder and
+name them to make with ``-o``, so that no flow step runs and none can write to the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Check
+     - Bad input (case)
+     - What the check printed
+   * - ``make scan-check``
+     - The SCD nets of the 4th and 11th flops of chain 0 exchanged (``scan_swap``)
+     - ``scan-check: FAIL: chain 0: 609 flops in the netlist, 616 in the report, first difference at position 3``
+   * - ``make x-check``
+     - ``RESET_B`` of the ``pready`` flop of ``u_regs`` tied to 1 (``xcheck_reset``)
+     - ``x-check: FAIL on .../dtp.v: 1 unknown control outputs from 106.001 ns`` (``pready=x``)
+   * - ``make latency-check``
+     - The RTL with one ck_data register stage between ``u_mailbox`` and the tracks (``latency_one_stage``)
+     - Passes with ``data 6 ck_data (limit 6)``, against 5 without the stage
+   * - ``make latency-check``
+     - The same with two stages (``latency_two_stages``)
+     - ``latency-check: FAIL on .../dtp.sv: data side 7 > 6, tracks 0 1 2 3 4 5 6 7``
+   * - ``make clock-report``
+     - ``sg13g2_dlygate4sd3_1`` inserted ahead of the clock pin of ``read_data_q[9]`` in track 0 (``clock_skew``)
+     - ``ck_data ck_data insertion delay 2.890 (limit 2.7), skew 0.950 (limit 0.5) FAIL`` at the slow corner
+   * - ``make reset-report``
+     - The functional SDC without the ``set_max_delay`` of ``por_n`` and ``retune_req`` (``reset_max_delay``)
+     - ``reset: fail u_ctrl/u_data_por_sync/meta_q$_DFF_PN0_/RESET_B: no set_max_delay from por_n or retune_req``
+       for each of the 4 ck_data synchronizer flops, in the functional mode at every corner
+   * - ``make reset-report``
+     - The functional SDC without the input delay of ``por_n`` and ``retune_req`` (``reset_input_delay``)
+     - ``reset: fail u_ctrl/u_data_por_sync/meta_q$_DFF_PN0_/RESET_B: no set_input_delay on por_n`` for every
+       synchronizer flop, in the functional mode at every corner
+   * - ``make sram-hold``
+     - ``sg13g2_dlygate4sd3_1`` inserted ahead of ``A_CLK`` of the SRAM of track 1 (``sram_clock``)
+     - ``sram hold: slow dtp_func.sdc, 288 inputs timed, worst -0.505 ns at ...u_macro/A_DIN[13]``, then
+       ``sram hold: negative slack``
+   * - ``make check-floorplan``
+     - The SRAM of track 3 moved 20 um east in ``3_place.odb`` (``floorplan_sram``)
+     - ``miss: SRAM of track 3 is 60.32 um from the west core edge, not 40``
+   * - ``make ci-place``
+     - ``test_mode`` misspelt ``test_mod`` in the functional SDC's ``set_case_analysis`` (``ci_sdc_object``)
+     - ``build/flow/logs/ihp-sg13g2/dtp/base/ci_func.log:[WARNING STA-0366] port 'test_mod' not found.``
+   * - ``make ci-place``
+     - The functional SDC without the input delay of ``por_n`` and ``retune_req`` (``ci_input_delay``)
+     - ``Warning: There are 2 input ports missing set_input_delay.`` (``por_n``, ``retune_req``), then
+       ``ci: check_setup``
+
+One case is a miss. One extra feedforward stage brings the data side to its limit of 6 ck_data cycles and not
+over it, since the design has one cycle of margin there and in the trim loop (7 of 8). The latency check measures
+the extra cycle but compares it only with the limit, so a stage added within the margin is not reported.
+
+The clock slew part of the clock report has not been seen to fail. Neither SDC sets a clock slew limit, so the
+report prints ``the SDC sets no clock slew limit`` for each domain and goes on.
 
 Not covered
 -----------

@@ -10,6 +10,9 @@ LAG_MAX = 480
 CORR_MIN = -16384
 CORR_MAX = 16383
 TRIM_DELAY = 7
+INTEG_FRACTION = 8
+INTEG_MIN = CORR_MIN << INTEG_FRACTION
+INTEG_MAX = ((CORR_MAX + 1) << INTEG_FRACTION) - 1
 TRACKS = 8
 
 # register offsets
@@ -148,8 +151,8 @@ class Track:
 
     Samples are appended with feed(); release() then gives every output that the
     track releases once those samples are written, at the current increment and
-    offset. With the trim loop closed the phase law holds only while the track
-    releases in every cycle, which the caller ensures with a continuous stream.
+    offset. With the trim loop closed the samples must come one a cycle from the
+    track's start, and a release then waits for the lag to reach the offset.
     """
 
     def __init__(self, taps, coefficients, kp=0, ki=0):
@@ -162,6 +165,9 @@ class Track:
         self.outputs = []
         self.positions = []
         self.corrections = []
+        self.cycles = []
+        self.standing = 0
+        self.restarts = 0
         self.integral = 0
         self.correction = 0
 
@@ -179,11 +185,18 @@ class Track:
             window = self.samples[index:index + self.taps]
             y = interpolate(window, phase, self.coefficients)
             count = len(self.outputs)
+            # a release waits for the lag to reach the offset, at most one a cycle
+            cycle = index + self.taps + offset
+            if self.cycles:
+                cycle = max(cycle, self.cycles[-1] + 1)
             self.outputs.append(y)
             self.positions.append(self.position)
+            self.cycles.append(cycle)
             self.trim(count)
-            standing = self.corrections[count - TRIM_DELAY] if count >= TRIM_DELAY else 0
-            self.position += clamp(increment - standing, 0, INC_MAX)
+            # the step holds the correction of the latest output released TRIM_DELAY or more cycles ago
+            while self.standing < count and self.cycles[self.standing + 1] <= cycle - TRIM_DELAY:
+                self.standing += 1
+            self.position += clamp(increment - self.corrections[self.standing], 0, INC_MAX)
             released.append(y)
         return released
 
@@ -194,15 +207,19 @@ class Track:
             d_last = 1 if y_last >= 0 else -1
             error = d_now * y_last - d_last * y_now
             proportional = (error * self.kp) >> 4
-            self.integral = clamp(self.integral + ((error * self.ki) >> 8), CORR_MIN, CORR_MAX)
-            self.correction = clamp(proportional + self.integral, CORR_MIN, CORR_MAX)
+            # an integral that leaves its range restarts from 0, so a loop that has slipped cannot wind up
+            self.integral += error * self.ki
+            if not INTEG_MIN <= self.integral <= INTEG_MAX:
+                self.integral = 0
+                self.restarts += 1
+            self.correction = clamp(proportional + (self.integral >> INTEG_FRACTION), CORR_MIN, CORR_MAX)
         self.corrections.append(self.correction)
 
     def lags(self, offset):
-        """Lag at each release with one sample a cycle and a release in every cycle from the first."""
-        first = offset + self.taps
-        return [first + count - (position >> 16) - self.taps
-                for count, position in enumerate(self.positions)]
+        """Lag at each release with one sample a cycle from the first."""
+        written = len(self.samples)
+        return [min(cycle, written) - (position >> 16) - self.taps
+                for cycle, position in zip(self.cycles, self.positions)]
 
 
 # servo path

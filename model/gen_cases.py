@@ -128,9 +128,9 @@ def random_streams(rnd, count):
     return [[rnd.randrange(-128, 128) for _ in range(count)] for _ in range(m.TRACKS)]
 
 
-def symbol_stream(rnd, count, delay, amplitude, noise):
-    """Random binary symbols, one a sample, through a raised cosine pulse, delayed by a fraction."""
-    symbols = [rnd.choice((-1, 1)) for _ in range(count + 16)]
+def symbol_stream(rnd, count, delay, amplitude, noise, period=1.0):
+    """Random binary symbols, one every period samples, through a raised cosine pulse, delayed by a fraction."""
+    symbols = [rnd.choice((-1, 1)) for _ in range(int(count / period) + 16)]
     beta = 0.5
 
     def pulse(u):
@@ -142,7 +142,9 @@ def symbol_stream(rnd, count, delay, amplitude, noise):
 
     stream = []
     for t in range(count):
-        value = sum(symbols[k] * pulse(t - delay - k) for k in range(max(0, t - 8), t + 9))
+        center = (t - delay) / period
+        nearest = math.floor(center + 0.5)
+        value = sum(symbols[k] * pulse(center - k) for k in range(max(0, nearest - 8), nearest + 9))
         stream.append(m.clamp(int(round(amplitude * value + rnd.uniform(-noise, noise))), -128, 127))
     return stream
 
@@ -242,6 +244,14 @@ class Script:
         return self.servo.status() | (overrun << 8)
 
 
+def fit_sample(config, words):
+    """Index of the servo word whose filtering completes the segment's only fit."""
+    servo = m.Servo(config)
+    found = [index for index, word in enumerate(words) if servo.step(word) is not None]
+    assert len(found) == 1
+    return found[0]
+
+
 def new_tracks(taps, coefficients, gains=None):
     gains = gains or [(0, 0)] * m.TRACKS
     return [m.Track(taps, coefficients, *gains[track]) for track in range(m.TRACKS)]
@@ -315,10 +325,14 @@ def case_restart(taps, coefficients, rnd):
     case.config([(m.RATE, rate_fast)])
     case.config([(m.RATE, rate_slow)])
 
-    # frame pairs of four shapes in turn, one fit each; the rate commits leave the burst sums alone
-    for index in range(48):
+    # frame pairs of four shapes in turn, one fit each, enough to run through every stop; the rate commits
+    # leave the burst sums alone
+    completes = set()
+    for index in range(96):
         ab = (150, 185, 220, 260)[index % 4]
-        fits = script.play(frame_pair(6, lengths, 8, ab, ac, ac + 80, 7, ab1=ab + index % 4), name=index % 4)
+        words = frame_pair(6, lengths, 8, ab, ac, ac + 80, 7, ab1=ab + index % 4)
+        completes.add(fit_sample(script.staging, words))
+        fits = script.play(words, name=index % 4)
         assert len(fits) == 1
 
     banks = []
@@ -335,8 +349,10 @@ def case_restart(taps, coefficients, rnd):
         case.dseg(streams, 0, 0xFF, released, bank.increment, bank.offsets, lag_read=900)
 
     case.arg(0, 20)
-    case.arg(1, 64)
     case.arg(2, script.status())
+    # servo samples of a frame pair at which no fit is in flight
+    case.arg(3, 100)
+    case.arg(4, min(completes) - 40)
     return case
 
 
@@ -394,6 +410,59 @@ def case_resets(taps, coefficients, rnd):
     # sample at which track 7 overruns
     case.arg(3, overrun + bank.offsets[7] + taps)
     assert case.words[P_ARG + 3] < len(streams[7]) - 100
+    return case
+
+
+def case_crossings(taps, coefficients, rnd):
+    case = Case("crossings", taps)
+    script = Script(case)
+
+    # after every por: a short frame at the reset configuration whose sample 0 is a stripe on both
+    # channels, and a dense stream that holds more than the offset long before the fit
+    words = frame_pair(0, script.staging.burst_lengths(), 6, 30, 60, 90, 0, tail=40, amplitude=127)
+    complete = fit_sample(script.staging, words)
+    assert len(script.play(words)) == 1
+    bank = script.bank()
+    assert bank.increment == m.INC_MIN and max(bank.offsets) + taps < complete
+    case.arg(0, script.status())
+    case.arg(5, complete - 5)
+    streams = random_streams(rnd, 460)
+    assert len(streams[0]) < m.LAG_MAX
+    released = release(new_tracks(taps, coefficients), streams, bank)
+    case.dseg(streams, 0, 0xFF, released, bank.increment, bank.offsets)
+
+    # bank select toggles: frames of two shapes give increments of 1.0 and about 1.08 and different offsets
+    ac = 260
+    case.arg(6, script.setup([(m.RATE, m.rate_for(0x10000, 2 * ac + 4)), (m.VEL_K, 0x00500000),
+                              (m.OFFSET_BASE, 30), (m.BURST_LEN, 0x1111), (m.GAP_MAX, 10)]
+                             + track_writes({m.TRACK_OFFSET: [12 * track for track in range(m.TRACKS)],
+                                             m.TILT_COEF: [32 * track - 96 for track in range(m.TRACKS)]})))
+    script.commit()
+    shapes = [frame_pair(6, [1, 1, 1, 1], 8, 100, ac, ac + 20, 3, ac1=ac + 4, tail=40),
+              frame_pair(6, [1, 1, 1, 1], 8, 100, ac + 20, ac + 40, -5, ac1=ac + 24, tail=40)]
+    for shape, words in enumerate(shapes):
+        case.sseg(case.block(words), len(words), 0, 1)
+        case.arg(7 + shape, fit_sample(script.staging, words))
+    steps = 30
+    banks = []
+    for step in range(steps):
+        shape = step % 2
+        fits = script.servo.run(shapes[shape])
+        assert len(fits) == 1
+        case.positions.append(fits[0].pos_data)
+        banks.append(script.bank())
+    assert banks[0].increment == 0x10000 and banks[1].increment > 0x10000
+    assert banks[0].offsets != banks[1].offsets
+    for shape in range(2):
+        assert all(vars(bank) == vars(banks[shape]) for bank in banks[shape::2])
+        streams = random_streams(rnd, 240)
+        released = release(new_tracks(taps, coefficients), streams, banks[shape])
+        case.dseg(streams, 0, 0xFF, released, banks[shape].increment, banks[shape].offsets, lag_read=100)
+    case.arg(9, steps)
+
+    # por after a commit, in steps that meet every cycle of each clock, every third one with retune_req
+    case.arg(10, 72)
+    case.arg(11, 6100)
     return case
 
 
@@ -610,14 +679,28 @@ def case_servo(taps, coefficients, rnd):
     return case
 
 
+def trim_phase_errors(track, delay, period):
+    """Read position of each output less the time of its symbol, in samples."""
+    return [position / 65536 - count * period - delay for count, position in enumerate(track.positions)]
+
+
+def trim_locked(track, delay, period, settle=500):
+    """The loop stays between the two lock points next to its start and settles on one of them."""
+    errors = trim_phase_errors(track, delay, period)
+    below = math.floor(errors[0] - 0.15)
+    inside = all(below - 0.5 < error < below + 1.5 for error in errors)
+    tail = errors[-settle:]
+    return inside and max(tail) - min(tail) < 0.25 and track.restarts == 0
+
+
 def case_trim(taps, coefficients, rnd):
     case = Case("trim", taps)
     script = Script(case)
     ac = 300
-    gains = [(0, 0), (32, 16), (64, 64), (48, 32), (16, 8), (100, 90), (32, 16), (127, 127)]
-    # a 3-tap interpolator is one-sided at mid phases, which narrows the early side of the lock range to
-    # about 0.4 sample, so no track starts further early than 0.35
-    delays = [0.3, 0.2, -0.3, 0.35, 0.1, 0.25, -0.45]
+    # loops within the working range, from the start phases that the feedforward leaves (up to half a
+    # sample either way); track 7 is driven by the slip pattern until it overruns
+    gains = [(64, 3), (64, 1), (128, 13), (255, 53), (255, 13), (128, 3), (96, 7), (127, 127)]
+    delays = [0.5, -0.5, 0.45, -0.5, 0.5, -0.45, 0.3, None]
     script.setup([(m.RATE, m.rate_for(0x10000, 2 * ac)), (m.VEL_K, 0x00200000), (m.OFFSET_BASE, 24),
                    (m.SERVO_THRESH, 256), (m.BURST_LEN, 0x4444), (m.GAP_MAX, 10)]
                   + track_writes({m.TRACK_OFFSET: [0, 10, 20, 30, 40, 50, 60, -8],
@@ -627,48 +710,62 @@ def case_trim(taps, coefficients, rnd):
     bank = script.bank()
     assert bank.offsets[7] == m.OFF_MIN
 
-    # the phase law holds while a track releases in every cycle: the loop never advances R by a whole
-    # sample past the stream and never pushes the lag near the overrun bound; a closed loop must also have
-    # settled, since one that slips a cycle winds its integrator up and drifts away
-    count = 3000
-    settle = 600
-    streams = []
-    for track in range(m.TRACKS - 1):
-        for _ in range(50):
-            stream = symbol_stream(rnd, count, delays[track], 72, 2)
-            trial = m.Track(taps, coefficients, *gains[track])
-            trial.feed(stream)
-            trial.release(bank.increment, bank.offsets[track])
-            ahead = max((position >> 16) - index for index, position in enumerate(trial.positions))
-            lags = trial.lags(bank.offsets[track])
-            tail = [position - (index << 16) for index, position in enumerate(trial.positions)][-settle:]
-            settled = max(tail) - min(tail) < 0x4000
-            closed = gains[track] == (0, 0) or (any(trial.corrections) and settled)
-            if ahead <= 0 and max(lags) <= m.LAG_MAX - 16 and closed:
-                break
-        else:
-            raise SystemExit(f"no trim stream for track {track}")
-        streams.append(stream)
-
-    # track 7 slips until its correction saturates and it overruns
+    # the slip pattern takes about 3,500 outputs from the lowest offset to the overrun, as its integral restarts
+    count = 4000
+    streams = [symbol_stream(rnd, count, delay, 72, 2) for delay in delays[:7]]
     streams.append(pattern_stream(SLIP, count))
     tracks = new_tracks(taps, coefficients, gains)
     released = release(tracks, streams, bank)
-    for track in range(m.TRACKS):
-        if gains[track] != (0, 0):
-            assert any(tracks[track].corrections)
+    for track in range(7):
+        if not trim_locked(tracks[track], delays[track], 1.0):
+            raise SystemExit(f"trim: track {track} slips, gains {gains[track]}, start {delays[track]:+.2f}")
+        assert max(tracks[track].lags(bank.offsets[track])) <= m.LAG_MAX - 16
     lags = tracks[7].lags(bank.offsets[7])
     overrun = next(index for index, lag in enumerate(lags) if lag > m.LAG_MAX)
-    saturated = tracks[7].corrections.index(m.CORR_MAX)
-    assert saturated < overrun - 500
+    assert tracks[7].restarts > 0 and overrun < count - 200
     released[7] = released[7][:overrun - 20]
     case.dseg(streams, 0, 0xFF, released, bank.increment, bank.offsets, prefix=0x80)
 
-    # from sample 0 after a retune, every loop swings from one clamp to the other: the slip pattern, then the
-    # same pattern reversed, which drives the timing error negative. A small KP leaves the correction within
-    # a few units of a clamp whenever the integral stands at it. The switch of each track is chosen so that
-    # its lag stays between its offset and the overrun bound, which keeps the phase law.
-    gains = [(1, 255), (2, 232), (3, 208), (1, 224), (2, 200), (3, 255), (2, 255), (3, 224)]
+    count = 3000
+
+    # after a retune, increment errors at the edge of the pull-in range, a quarter of the proportional
+    # gain Kd KP / 2^20 with Kd = 105 at this amplitude, each with a start phase
+    gains = [(64, 3), (64, 1), (128, 13), (128, 3), (255, 53), (255, 13), (192, 30), (96, 2)]
+    signs = [1, -1, -1, 1, 1, -1, 1, -1]
+    delays = [0.45, -0.45, 0.0, 0.3, -0.3, 0.5, 0.2, -0.2]
+    periods = [1 + sign * 105 * kp / 2 ** 22 for sign, (kp, _) in zip(signs, gains)]
+    script.config(track_writes({m.TRIM_GAIN: [kp | (ki << 8) for kp, ki in gains]}))
+    bank = script.commit()
+    streams = [symbol_stream(rnd, count, delay, 72, 2, period) for delay, period in zip(delays, periods)]
+    tracks = new_tracks(taps, coefficients, gains)
+    released = release(tracks, streams, bank)
+    for track in range(m.TRACKS):
+        if not trim_locked(tracks[track], delays[track], periods[track]):
+            raise SystemExit(f"trim: track {track} slips, gains {gains[track]}, start {delays[track]:+.2f}, "
+                             f"period {periods[track]:.4f}")
+        assert max(tracks[track].lags(bank.offsets[track])) <= m.LAG_MAX - 16
+    case.dseg(streams, 0, 0xFF, released, bank.increment, bank.offsets)
+
+    # outside the range: underdamped and unstable gains from early and late starts, and increment errors
+    # of twice the pull-in range; most slip, and an integral that reaches its bound restarts
+    gains = [(32, 16), (100, 90), (16, 8), (64, 64), (128, 13), (255, 53), (40, 120), (255, 255)]
+    delays = [0.4, 0.45, 0.4, -0.45, 0.3, -0.3, 0.2, 0.4]
+    periods = [1.0] * 4 + [1 + 2 * 105 * 128 / 2 ** 22, 1 - 2 * 105 * 255 / 2 ** 22, 1.0, 1.0]
+    script.config(track_writes({m.TRIM_GAIN: [kp | (ki << 8) for kp, ki in gains]}))
+    bank = script.commit()
+    streams = [symbol_stream(rnd, count, delay, 72, 2, period) for delay, period in zip(delays, periods)]
+    tracks = new_tracks(taps, coefficients, gains)
+    released = release(tracks, streams, bank)
+    slipped = [not trim_locked(tracks[track], delays[track], periods[track]) for track in range(m.TRACKS)]
+    for track in range(m.TRACKS):
+        assert max(tracks[track].lags(bank.offsets[track])) <= m.LAG_MAX - 16, track
+    assert sum(slipped) >= 4 and sum(track.restarts for track in tracks) > 0
+    case.dseg(streams, 0, 0xFF, released, bank.increment, bank.offsets)
+
+    # every correction clamp: the slip pattern up to mid-stream, then the same pattern reversed, which drives
+    # the timing error negative. A large KP carries the correction past the clamp while the integral stands
+    # near its bound.
+    gains = [(255, 255), (224, 255), (192, 255), (255, 224), (224, 192), (192, 224), (255, 192), (160, 255)]
     script.config(track_writes({m.TRACK_OFFSET: [4 * track - 8 for track in range(m.TRACKS)],
                                 m.TRIM_GAIN: [kp | (ki << 8) for kp, ki in gains]}))
     bank = script.commit()
@@ -676,32 +773,21 @@ def case_trim(taps, coefficients, rnd):
     streams = []
     for track in range(m.TRACKS):
         noise = [rnd.randint(-3, 3) for _ in range(count)]
-        best = None
-        for switch in range(300, count - 300, 50):
-            stream = [value + jitter for value, jitter in
-                      zip(pattern_stream(SLIP, switch) + pattern_stream(SLIP[::-1], count - switch), noise)]
-            trial = m.Track(taps, coefficients, *gains[track])
-            trial.feed(stream)
-            trial.release(bank.increment, bank.offsets[track])
-            lags = trial.lags(bank.offsets[track])
-            corrections = trial.corrections
-            if min(lags) < bank.offsets[track] or max(lags) > m.LAG_MAX - 16:
-                continue
-            if m.CORR_MAX not in corrections or m.CORR_MIN not in corrections:
-                continue
-            near = sum(1 for value in corrections if 0 < m.CORR_MAX - value <= 3 or 0 < value - m.CORR_MIN <= 3)
-            if best is None or near > best[0]:
-                best = (near, stream)
-        if best is None or best[0] < 8:
-            raise SystemExit(f"no clamp stream for track {track}")
-        streams.append(best[1])
-    released = release(new_tracks(taps, coefficients, gains), streams, bank)
+        switch = count // 2 + 40 * track
+        streams.append([value + jitter for value, jitter in
+                        zip(pattern_stream(SLIP, switch) + pattern_stream(SLIP[::-1], count - switch), noise)])
+    tracks = new_tracks(taps, coefficients, gains)
+    released = release(tracks, streams, bank)
+    for track in range(m.TRACKS):
+        corrections = tracks[track].corrections
+        assert corrections.count(m.CORR_MAX) >= 8 and corrections.count(m.CORR_MIN) >= 8, track
+        assert max(tracks[track].lags(bank.offsets[track])) <= m.LAG_MAX - 16, track
     case.dseg(streams, 0, 0xFF, released, bank.increment, bank.offsets)
     case.arg(2, script.status(overrun=0x80))
     return case
 
 
-CASES = ["workload", "restart", "resets", "increments", "offsets", "apb", "servo", "trim"]
+CASES = ["workload", "restart", "resets", "increments", "offsets", "apb", "servo", "trim", "crossings"]
 
 
 def taps_of_rtl():

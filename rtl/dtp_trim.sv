@@ -63,13 +63,12 @@ module dtp_trim (
 
   // gains (e5)
   logic               gain_clk;
-  logic signed [10:0] integral_step;
-  logic [7:0]         unused_integral_bits;
+  logic signed [18:0] integral_step;
   logic signed [9:0]  proportional_error_q;
-  logic signed [10:0] integral_step_q;
+  logic signed [18:0] integral_step_q;
   logic               gain_valid_q;
 
-  assign {integral_step, unused_integral_bits} = 19'(error_q * $signed({1'b0, ki_q}));
+  assign integral_step = 19'(error_q * $signed({1'b0, ki_q}));
 
   dtp_clock_gate u_gain_gate (
     .clk         (clk),
@@ -92,13 +91,13 @@ module dtp_trim (
   logic               filter_clk;
   logic signed [14:0] proportional;
   logic [3:0]         unused_proportional_bits;
-  logic signed [15:0] integral_sum;
+  logic signed [23:0] integral_sum;
   logic signed [14:0] proportional_q;
-  logic signed [14:0] integral_q;
+  logic signed [22:0] integral_q;
   logic               filter_valid_q;
 
   assign {proportional, unused_proportional_bits} = 19'(proportional_error_q * $signed({1'b0, kp_q}));
-  assign integral_sum = 16'(integral_q) + 16'(integral_step_q);
+  assign integral_sum = 24'(integral_q) + 24'(integral_step_q);
 
   dtp_clock_gate u_filter_gate (
     .clk         (clk),
@@ -116,12 +115,11 @@ module dtp_trim (
       integral_q     <= '0;
     end else begin
       proportional_q <= proportional;
-      if (integral_sum > 16383) begin
-        integral_q <= 15'sd16383;
-      end else if (integral_sum < -16384) begin
-        integral_q <= -15'sd16384;
+      // the integral keeps the fraction of KI / 256, and restarts from 0 when it leaves its range
+      if (integral_sum[23] != integral_sum[22]) begin
+        integral_q <= '0;
       end else begin
-        integral_q <= integral_sum[14:0];
+        integral_q <= integral_sum[22:0];
       end
     end
   end
@@ -130,12 +128,14 @@ module dtp_trim (
   logic               step_clk;
   logic               correction_load;
   logic signed [15:0] correction_sum;
+  logic signed [14:0] integral_whole;
   logic signed [19:0] increment_signed;
   logic signed [19:0] step_difference;
   logic [16:0]        step_q;
 
   assign correction_load  = filter_valid_q | clear;
-  assign correction_sum   = 16'(proportional_q) + 16'(integral_q);
+  assign integral_whole   = integral_q[22:8];
+  assign correction_sum   = 16'(proportional_q) + 16'(integral_whole);
   assign increment_signed = $signed({2'b00, increment});
 
   // prop and integ hold the terms of the correction that stands after every load of the step,
@@ -148,7 +148,7 @@ module dtp_trim (
     end else if (correction_sum < -16384) begin
       step_difference = increment_signed + 20'sd16384;
     end else begin
-      step_difference = increment_signed - 20'(proportional_q) - 20'(integral_q);
+      step_difference = increment_signed - 20'(proportional_q) - 20'(integral_whole);
     end
   end
 

@@ -111,6 +111,17 @@ module dtp_tb;
   int errors = 0;
   int taps = 4;
 
+  // phases of the restarts and of the reset runs, drawn from +seed
+  int unsigned seed = 1;
+  int unsigned draw_state = 1;
+
+  function automatic int unsigned draw(input int unsigned low, input int unsigned high);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return low + draw_state % (high - low + 1);
+  endfunction
+
   // clocks
   real data_period = 7.142;
   bit data_running = 0;
@@ -775,13 +786,56 @@ module dtp_tb;
       fail($sformatf("%0.3f samples per cycle", figure));
   endtask
 
-  // restart: twenty stops of ck_data, alternately restarted at 70 and 140 MHz
+  // restart: twenty stops of ck_data at phases drawn from the seed, ten restarted at 70 and ten at 140 MHz
+
+  realtime data_rise = 0;
+  realtime servo_rise = 0;
+
+  always @(posedge ck_data)
+    data_rise = $realtime;
+
+  always @(posedge ck_servo)
+    servo_rise = $realtime;
+
+  // time of t after the latest ck_servo rising edge, modulo the period
+  function automatic real servo_phase(input realtime t);
+    real phase;
+    phase = t - servo_rise;
+    return phase - 20.0 * $floor(phase / 20.0);
+  endfunction
+
+  // a point of the servo stream with no fit in flight, so frames sent and fits seen can be compared
+  task automatic servo_quiet();
+    while (servo_mode == SERVO_PLAY && (servo_index < int'(arg(3)) || servo_index > int'(arg(4))))
+      @(negedge ck_servo);
+  endtask
 
   task automatic run_restart();
+    int stops;
+    bit slow [];
     int parities [2];
+    int rates [2];
+    int frames_sent;
+    int frames_seen;
     logic [31:0] count;
-    parities[0] = 0;
-    parities[1] = 0;
+
+    stops = arg(0);
+    slow = new[stops];
+    for (int stop = 0; stop < stops; stop++)
+      slow[stop] = stop < stops / 2;
+    for (int stop = stops - 1; stop > 0; stop--) begin
+      int other;
+      bit swap;
+      other = draw(0, stop);
+      swap = slow[stop];
+      slow[stop] = slow[other];
+      slow[other] = swap;
+    end
+    parities = '{0, 0};
+    rates = '{0, 0};
+    frames_sent = 0;
+    frames_seen = 0;
+
     power_on();
     write_config(0);
     commit(1);
@@ -791,32 +845,53 @@ module dtp_tb;
     arm(0, 8'hFF);
     run_stream(0, "before the first stop");
 
-    for (int stop = 1; stop <= int'(arg(0)); stop++) begin
-      bit slow;
+    for (int stop = 1; stop <= stops; stop++) begin
       int parity;
+      int lead;
+      int first_fit;
+      int errors_before;
+      int outputs;
+      real period;
+      real stop_phase;
+      real restart_phase;
       string what;
-      slow = stop % 2 == 1;
-      what = $sformatf("restart %0d at %0d MHz", stop, slow ? 70 : 140);
+      errors_before = errors;
+      period = slow[stop - 1] ? 2.0 * period_ns : period_ns;
+      what = $sformatf("restart %0d at %0d MHz", stop, slow[stop - 1] ? 70 : 140);
 
       // retune request, then the clock stops at a random phase
-      #($urandom_range(0, 20000) / 1000.0);
+      adc_mode = ADC_JUNK;
+      #(draw(0, 19999) / 1000.0);
+      wait_clear(0);
       retune_req = 1;
       mark_reset(1, 0);
       #2 check_reset_outputs(1, 0);
-      repeat ($urandom_range(0, 4)) @(posedge ck_data);
-      #($urandom_range(0, 7000) / 1000.0);
+      repeat (draw(0, 4)) @(posedge ck_data);
+      #(draw(0, 7000) / 1000.0);
       stop_data_clock();
+      stop_phase = servo_phase(data_rise);
+      first_fit = fits_seen;
 
-      // new rate, released one ck_servo cycle after the bank from it is published
-      write_config(slow ? 2 : 1);
+      // new rate, committed while the clock is stopped; a fit reaches the mailbox in every stop
+      write_config(slow[stop - 1] ? 2 : 1);
       commit(0);
       wait_status(PUBLISHED, 1, 20000, what);
       apb_read(STATUS, count);
       if (count[DATA_RESET] !== 1)
         fail($sformatf("%s: DATA_RESET reads 0 while ck_data is stopped", what));
+      wait_fits(first_fit + 1, what);
+      servo_quiet();
+      if (fits_seen != fits_sent)
+        fail($sformatf("%s: %0d fits for %0d frame pairs sent", what, fits_seen, fits_sent));
+      $display("%0t: %s: frames sent %0d, fitted %0d, %0d of them while ck_data is stopped", $realtime, what,
+               fits_sent - frames_sent, fits_seen - frames_seen, fits_seen - first_fit);
+      frames_sent = fits_sent;
+      frames_seen = fits_seen;
+
+      // releases with even and odd bank select counts
       apb_read(FIT_COUNT, count);
       parity = (count + commits_after_fit) % 2;
-      if (stop > int'(arg(0)) - 2 && parities[parity] > 0 && parities[1 - parity] == 0) begin
+      if (stop > stops - 2 && parities[parity] > 0 && parities[1 - parity] == 0) begin
         logic [31:0] now;
         now = count;
         while (now == count)
@@ -825,16 +900,39 @@ module dtp_tb;
         parity = 1 - parity;
       end
       parities[parity]++;
-      @(posedge ck_servo);
-      #1;
+
+      // the clock restarts at the new rate at a random phase, mostly before retune_req falls
+      repeat (2) @(posedge ck_servo);
+      lead = draw(0, 6);
+      if (lead > 0) begin
+        #(draw(0, 19999) / 1000.0);
+        restart_phase = servo_phase($realtime);
+        data_period = period;
+        data_running = 1;
+        repeat (lead) @(posedge ck_data);
+        #(draw(0, int'(period * 1000.0)) / 1000.0);
+      end
+      wait_clear(0);
       retune_req = 0;
       data_reset = 0;
-      $display("%0t: %s, bank select toggled %0d times", $realtime, what, count + commits_after_fit);
+      if (lead == 0) begin
+        #(draw(0, 19999) / 1000.0);
+        restart_phase = servo_phase($realtime);
+        data_period = period;
+        data_running = 1;
+      end
+      $display("%0t: %s: stopped %0.3f ns and restarted %0.3f ns after a ck_servo edge, %0d cycles before the release, bank select toggled %0d times",
+               $realtime, what, stop_phase, restart_phase, lead, count + commits_after_fit);
 
-      start_data_clock(slow ? 2.0 * period_ns : period_ns);
-      repeat (arg(1)) @(posedge ck_data);
-      arm(slow ? 1 : 0, 8'hFF);
-      run_stream(slow ? 1 : 0, what);
+      // the stream from sample 0, in the first cycle after the tracks leave reset
+      repeat (6) @(posedge ck_data);
+      arm(slow[stop - 1] ? 1 : 0, 8'hFF);
+      run_stream(slow[stop - 1] ? 1 : 0, what);
+      outputs = 0;
+      for (int k = 0; k < 8; k++)
+        outputs += seen[k];
+      rates[slow[stop - 1]]++;
+      $display("%0t: %s: %0d outputs checked, %0d errors", $realtime, what, outputs, errors - errors_before);
     end
 
     finish_servo();
@@ -846,6 +944,10 @@ module dtp_tb;
       fail($sformatf("%0d fits for %0d frame pairs", fits_seen, fits_sent));
     if (parities[0] == 0 || parities[1] == 0)
       fail($sformatf("releases with %0d even and %0d odd select counts", parities[0], parities[1]));
+    if (rates[0] != stops / 2 || rates[1] != stops / 2)
+      fail($sformatf("%0d restarts at 140 MHz and %0d at 70 MHz", rates[0], rates[1]));
+    $display("restart: seed %0d, %0d restarts at 140 MHz and %0d at 70 MHz, frames sent %0d, fitted %0d, %0d ck_data cycles",
+             seed, rates[0], rates[1], fits_sent, fits_seen, data_cycles);
     $display("FIGURE cycles %0d", data_cycles);
     if (data_cycles >= 50000)
       fail($sformatf("%0d ck_data cycles", data_cycles));
@@ -909,7 +1011,7 @@ module dtp_tb;
     junk_random = 1;
     adc_mode = ADC_JUNK;
     servo_mode = SERVO_JUNK;
-    #($urandom_range(200, 400));
+    #(draw(200, 400));
     junk_random = 0;
     por_pulse(100, 0);
     after_por("por from a random start");
@@ -1028,6 +1130,120 @@ module dtp_tb;
     #1500;
     por_pulse(100, 1);
     after_por("por and retune together");
+  endtask
+
+  // crossings: resets at the minimum length in every cycle of the transfers between the clocks
+
+  // an apb write offered while pclk is in reset and withdrawn before the reset ends
+  task automatic apb_in_reset(input realtime withdraw);
+    wait (!apb_busy);
+    apb_busy = 1;
+    #10;
+    @(negedge pclk);
+    paddr = OFFSET_BASE;
+    pwrite = 1;
+    pwdata = 32'h1AA;
+    psel = 1;
+    penable = 0;
+    @(negedge pclk);
+    penable = 1;
+    while ($realtime < withdraw) begin
+      if (pready !== 0)
+        fail("pready high for a transfer in reset");
+      #1;
+    end
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    apb_busy = 0;
+  endtask
+
+  // retune_req across a bank select toggle, from two ck_servo cycles before it to about four ck_data
+  // cycles after the tracks have loaded the bank; the stream after each must use the new bank
+  task automatic mailbox_sweep();
+    write_config(arg(6));
+    commit_published();
+    adc_mode = ADC_JUNK;
+    for (int step = 0; step < int'(arg(9)); step++) begin
+      int shape;
+      int complete;
+      real offset;
+      string what;
+      shape = step % 2;
+      complete = arg(7 + shape);
+      offset = 4.0 * step - 40.0;
+      what = $sformatf("retune at %0.0f ns from a bank select toggle", offset);
+      play_servo(1 + shape, 1 + shape, 0);
+      wait (servo_index > complete);
+      // the select toggles at the 19th ck_servo edge after the one that registers the last peak, the
+      // sample before the one that completes the fit
+      repeat (17) @(posedge ck_servo);
+      #(offset + 40.0);
+      retune_pulse(100);
+      fork
+        begin
+          logic [31:0] data;
+          logic error;
+          int waits;
+          apb(1, COMMIT, 1, data, error, waits);
+          if (error !== 0)
+            fail($sformatf("%s: commit after the retune, pslverr", what));
+          if (waits != 0)
+            $display("%0t: %s: commit after the retune held %0d cycles", $realtime, what, waits);
+        end
+        begin
+          repeat (6) @(posedge ck_data);
+          arm(1 + shape, 8'hFF);
+          run_stream(1 + shape, what);
+        end
+      join
+      disarm();
+      adc_mode = ADC_JUNK;
+      wait (servo_done);
+      wait_fits(fits_sent, what);
+      wait_status(BUSY, 0, 5000, what);
+    end
+  endtask
+
+  // por after a commit, at steps that meet every cycle of the three clocks while the commit, the
+  // republish, the bank select toggle, the acknowledges and the status snapshots cross. Samples, servo
+  // strobes that make no stripe and an apb write in reset keep every port busy.
+  task automatic por_sweep();
+    for (int step = 0; step < int'(arg(10)); step++) begin
+      bit together;
+      real delay;
+      string what;
+      together = step % 3 == 2;
+      delay = step * arg(11) / 1000.0;
+      what = $sformatf("por%s %0.1f ns after a commit", together ? " and retune" : "", delay);
+      start_stream(0);
+      servo_mode = SERVO_JUNK;
+      #1000;
+      apb_write(COMMIT, 1);
+      #(delay);
+      fork
+        por_pulse(100, together);
+        begin
+          wait (!por_n);
+          apb_in_reset($realtime + 85);
+        end
+      join
+      after_por(what);
+      apb_expect(OFFSET_BASE, 32'h040, {what, ", write offered in reset"});
+    end
+  endtask
+
+  task automatic run_crossings();
+    junk_random = 1;
+    adc_mode = ADC_JUNK;
+    servo_mode = SERVO_JUNK;
+    #(draw(200, 400));
+    junk_random = 0;
+    por_pulse(100, 1);
+    after_por("por and retune together from a random start");
+    mailbox_sweep();
+    por_sweep();
+    $display("FIGURE cycles %0d", data_cycles);
   endtask
 
   // increments 1.02 and 1.25, tracks at different offsets
@@ -1335,25 +1551,32 @@ module dtp_tb;
 
   // trim: closed loops at an increment of 1.0 against the phase law
 
+  task automatic trim_after_retune(input int index, input string what);
+    write_config(index);
+    commit_published();
+    retune_pulse(100);
+    stream_after_release(index, 8'hFF);
+    wait (stream_done);
+    drain(what);
+    disarm();
+    #2000;
+  endtask
+
   task automatic run_trim();
     power_on();
     write_config(0);
     commit(1);
     play_and_fit(0, "first fit");
     arm(0, 8'hFF);
-    run_stream(0, "trim");
+    run_stream(0, "trim phase");
     disarm();
     #2000;
+    check_sticky(arg(2), "trim phase");
 
-    // every loop from one clamp to the other, from sample 0 after a retune
-    write_config(1);
-    commit_published();
-    retune_pulse(100);
-    stream_after_release(1, 8'hFF);
-    wait (stream_done);
-    drain("trim clamps");
-    disarm();
-    #2000;
+    // increment errors, loops outside the range, and every correction clamp, each from sample 0 after a retune
+    trim_after_retune(1, "trim increment");
+    trim_after_retune(2, "trim outside");
+    trim_after_retune(3, "trim clamps");
     check_fits();
     check_sticky(arg(2), "trim");
   endtask
@@ -1387,6 +1610,13 @@ module dtp_tb;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    draw_state = seed ^ 32'h2545_F491;
+    if (draw_state == 0)
+      draw_state = 1;
+    repeat (8)
+      void'(draw(0, 1));
+    $display("seed %0d", seed);
     path = {"tests/cases/", test_name, ".hex"};
     for (int i = 0; i < VECTOR_WORDS; i++)
       vec[i] = 0;
@@ -1409,6 +1639,7 @@ module dtp_tb;
       "apb": run_apb();
       "servo": run_servo();
       "trim": run_trim();
+      "crossings": run_crossings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

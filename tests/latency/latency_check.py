@@ -19,6 +19,7 @@ END_MARK = 0x4C415445
 SERVO_PERIOD_PS = 20000
 TRIM_LIMIT = 8
 SERVO_PLAN = 32
+DESIGN_COUNTS = {"trim loop": 7, "servo side": 19, "data side": 5}
 SERVO_LIMIT = 40
 DATA_LIMIT = 6
 DELAYS = range(4, 13)
@@ -422,6 +423,11 @@ def main():
     if worst > DATA_LIMIT:
         misses.append(f"data side {worst} > {DATA_LIMIT}, tracks " +
                       " ".join(str(track) for track, count in sorted(data.items()) if count > DATA_LIMIT))
+
+    # A count under its limit but off the spec's table is a pipeline that changed unnoticed.
+    for name, count in (("trim loop", trim), ("servo side", servo), ("data side", worst)):
+        if count != DESIGN_COUNTS[name]:
+            misses.append(f"{name} {count} cycles, the spec gives {DESIGN_COUNTS[name]}")
     if misses:
         print(f"latency-check: FAIL on {subject}: {', '.join(misses)}")
         return 1
