@@ -541,6 +541,8 @@ SRAMs' memory enables are held low, every reset follows ``por_n`` and every cloc
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8fe92e1, with ``TAPS`` = 3. The frozen outline is a die of 1316.64 by 1969.38 um
+The RTL was frozen at commit 8fe92e1, with ``TAPS`` = 3, and two changes have followed, each for a reason given
+in its commit: clock gates on the servo channels' registers (03f12c7), and the trim loop's integral with the
+streams over its working range (a53ee20). The RTL is frozen at a53ee20. The frozen outline is a die of 1316.64 by 1969.38 um
 (2.593 mm2) with a core of 1301.28 by 1954.26 um. A later change of the RTL needs a reason from a report, a review
 or a failing test, given in its commit and in the run record that follows it.
