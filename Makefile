@@ -93,7 +93,7 @@ REPORT_DB ?= 4_cts.odb
 REPORT_CORNERS ?= slow fast
 REPORT_SPEF ?=
 report_modes = status=0; \
-	for corner in $(REPORT_CORNERS); do for mode in func shift; do \
+	for corner in $(or $(2),$(REPORT_CORNERS)); do for mode in func shift; do \
 		$(ORFS) run RUN_SCRIPT=flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)_$${mode}_$${corner} REPORT_DB=$(REPORT_DB) \
 			REPORT_CORNER=$$corner REPORT_SDC=constraints/dtp_$$mode.sdc \
 			REPORT_SPEF=$(subst %,$${corner},$(REPORT_SPEF)) || status=1; \
@@ -103,8 +103,16 @@ report_modes = status=0; \
 clock-report:
 	@$(call report_modes,clock_report)
 
+# Reset timing at three corners, summed up in one report from the six logs. The typical corner reads the SPEF
+# that REPORT_SPEF names for typ.
+RESET_CORNERS ?= slow typ fast
+RESET_SUMMARY ?= build/reports/reset_report.txt
 reset-report:
-	@$(call report_modes,reset_report)
+	@rm -f $(foreach corner,$(RESET_CORNERS),$(LOGS)/reset_report_func_$(corner).log $(LOGS)/reset_report_shift_$(corner).log)
+	@status=0; \
+	($(call report_modes,reset_report,$(RESET_CORNERS))) || status=1; \
+	python3 flow/reset_summary.py --logs $(LOGS) --corners "$(RESET_CORNERS)" --output $(RESET_SUMMARY) || status=1; \
+	exit $$status
 
 # generated sources and vectors equal their generators' output
 .PHONY: generated ci-function ci-early ci

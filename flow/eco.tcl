@@ -90,14 +90,15 @@ proc report_figures {label} {
 # Sign-off extracts with the platform's rules and its own via resistances, and times the slow corner with 12%
 # more wire capacitance, the fast one with 12% less. Extraction also drops the router's patches from the
 # database in memory, so only the report step extracts, and it never writes the database.
-set capacitance_scale {slow 1.12 fast 0.88}
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 if {$step eq "report"} {
   dict for {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $name] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach corner $::env(CORNERS) {
+  # the typical corner's file is for the reports after the ECO
+  foreach corner [dict keys $capacitance_scale] {
     set scale [dict get $capacitance_scale $corner]
     adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef

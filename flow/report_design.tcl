@@ -1,5 +1,6 @@
 set corners {
   slow {slow_1p08V_125C slow_1p08V_125C}
+  typ {typ_1p20V_25C typ_1p20V_25C}
   fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 set corner $::env(REPORT_CORNER)
