@@ -1,67 +1,260 @@
-Data timing predictor: integration notes
-========================================
+Data timing predictor: integration
+==================================
 
-These rules bind the chip around ``dtp``. Ports and registers are described in :doc:`interface`.
+``dtp`` is delivered as a flat hard block for IHP SG13G2 with its own supply straps, clock trees and reset
+synchronizers. The chip places it, connects its signal pins on the die edge and its supply straps from TopMetal2,
+drives three asynchronous clocks and two asynchronous resets, and balances its own clock trees against the block's
+insertion delay. Ports and registers are described in :doc:`interface`, behaviour inside the block in :doc:`spec`.
+
+Figures below come from run r05 (``runs/r05_signoff.rst``), on the final layout of that run and the flow's own
+extraction (``6_final.spef``), unless a table names another source.
+
+Outline
+-------
+
+================  ========================================================================================
+Item              Value
+================  ========================================================================================
+Die               1316.64 by 1969.38 um (2.593 mm2), origin at the lower left corner
+Core              1301.28 by 1954.26 um, 7.68 um in from each die edge
+Orientation       R0 as delivered; the west edge faces the ADCs and holds the SRAM column
+Routing inside    Metal1 to Metal5 and TopMetal1, each obstructed over the whole outline in the LEF
+Free to the chip  TopMetal2 over the whole block
+================  ========================================================================================
+
+Pins
+----
+
+Every signal pin lies on the die edge, on the routing track of its layer. Pins on the north and south edges are
+Metal2 (0.2 by 1.0 um, on the 0.48 um track grid), pins on the west and east edges are Metal3 (1.0 by 0.2 um, on
+the 0.42 um grid). Within a group the pins are spread evenly in the order given, from south to north or from west
+to east. Exact positions are in ``dtp.lef``.
+
+======  =======  ==================================================  ===============================================
+Edge    Layer    Pins, in order                                      Place along the edge
+======  =======  ==================================================  ===============================================
+west    Metal3   track 2k's ``adc_data`` byte, then track 2k+1's     level with the channel of SRAM pair k
+                                                                     (k = 0 to 3)
+west    Metal3   ``adc_valid``, ``ck_data``, ``retune_req``          between the two bytes of the pair nearest
+                                                                     mid-height
+west    Metal3   ``servo_data[7:0]``, ``servo_strobe``,              from 20 um above the SRAM column to 20 um
+                 ``ck_servo``, ``servo_data[15:8]``                  below the core's top
+east    Metal3   track k's ``det_data`` byte, ``det_valid[k]``       level with track k's SRAM (k = 0 to 7)
+north   Metal2   ``pos_data``, ``pos_valid``, ``por_n``,             from 20 um inside the core's west edge to
+                 ``paddr``, ``psel``, ``penable``, ``pwrite``,       20 um inside its east edge
+                 ``pclk``, ``pwdata``, ``prdata``, ``pready``,
+                 ``pslverr``
+south   Metal2   ``test_mode``, ``scan_en``, then ``scan_in[k]``     from 20 um east of the SRAM column to 20 um
+                 and ``scan_out[k]`` for k = 0 to 7                  inside the core's east edge
+======  =======  ==================================================  ===============================================
+
+Bus bits run from bit 0 upwards in the direction of the list.
+
+Power
+-----
+
+The block runs from one supply, VDD at 1.2 V nominal (1.08 to 1.32 V over the corners), with VSS. Its supply pins are
+vertical TopMetal1 straps, 2.2 um wide, running the full height of the die.
+
+======  ============================================  =====
+Net     Strap centres (x, um)                         Count
+======  ============================================  =====
+VSS     21.28 + 75.6 k, k = 0 to 17                   18
+VDD     59.08 + 75.6 k, k = 0 to 16                   17
+VDD     12.86, in five pieces along the west strip    1
+======  ============================================  =====
+
+The chip owns TopMetal2 over the whole block. It must connect every full-height strap from a TopMetal2 grid through
+TopVia2, and it may route its own signals and supplies over the block on TopMetal2. Nothing of the block lies on
+TopMetal2, and no other layer over the block may be used by the chip. The static IR drop inside the block was 0.14%
+(1.6 mV) on the workload of r05, against a limit of 3% per rail. The chip's grid adds its own drop on top.
 
 Clocks
 ------
 
-ck_data must run whenever its domain is out of reset. A configuration commit waits for an acknowledge from ck_data,
-so a stopped ck_data outside reset holds every later commit, and ``pready`` with it. ck_servo and pclk run whenever
-``por_n`` is high. The three clocks are asynchronous to each other, and the block makes no assumption about their
-phases.
+The three clocks are asynchronous to each other, and the block makes no assumption about their phases.
 
-Retune sequence
----------------
+========  =========  =====================================================================================
+Clock     Period     Rule
+========  =========  =====================================================================================
+ck_data   7.142 ns   must run whenever its domain is out of reset; may stop only inside the retune sequence
+ck_servo  20 ns      must run whenever ``por_n`` is high
+pclk      25 ns      must run whenever ``por_n`` is high, and during every ``retune_req`` pulse
+========  =========  =====================================================================================
 
-A change of tape speed retunes the read-channel PLL. The drive controller:
+A configuration commit waits for an acknowledge from ck_data, so a stopped ck_data outside reset holds every later
+commit, and ``pready`` with it.
 
-1. raises ``retune_req``. The ck_data domain enters reset at once, and its root gate closes two raw ck_data cycles
-   later, before the PLL output may become irregular;
-2. retunes the PLL;
-3. writes ``RATE`` for the new sample rate and any other configuration, then writes 1 to ``COMMIT``;
-4. waits until ``STATUS.PUBLISHED`` reads 1. The model has then republished the prediction bank from its last fit
-   with the new ``RATE``;
-5. lowers ``retune_req`` once the PLL has locked, and at least one ck_servo cycle after step 4.
+Insertion delay
+~~~~~~~~~~~~~~~
 
-The ck_data domain leaves reset about seven ck_data cycles after step 5, loads the committed configuration and the
-published bank, and releases its first outputs once each track's lag has reached its offset. A track's ADC samples
-are numbered from its reset, so the first sample with ``adc_valid`` high after the release is sample 0.
+Each clock port drives a balanced tree inside the block. The chip balances its own clock tree against the arrival
+at the block's leaves, which are the flip-flop clock pins and the SRAMs' ``A_CLK`` and ``B_CLK``. Arrivals are
+measured from the clock port with the block's on-chip variation derates (0.95 early, 1.05 late) and propagated
+clocks, by ``make clock-report`` on the final layout of r05.
 
-If the tape has not moved since ``por_n``, there is no fit to republish, and the tracks keep ``det_valid`` low until
-the first fit arrives.
+========  ======  ===========  ===========  ========  ============
+Domain    Corner  Earliest ns  Latest ns    Skew ns   Leaf pins
+========  ======  ===========  ===========  ========  ============
+ck_data   slow    1.941        2.369        0.428     3,714
+ck_data   fast    0.892        1.099        0.207     3,714
+ck_servo  slow    1.944        2.304        0.360     1,705
+ck_servo  fast    0.859        1.067        0.208     1,705
+pclk      slow    1.988        2.324        0.336     1,049
+pclk      fast    0.887        1.054        0.167     1,049
+========  ======  ===========  ===========  ========  ============
+
+The limits of the block are 2.7 ns insertion delay in each domain and a skew of 0.5 ns on ck_data and 0.8 ns on
+the others. The typical corner was not measured in r05. In the shift mode the same trees carry the test clock, and
+the arrivals over all three ports spread from 1.941 to 2.369 ns at slow and 0.859 to 1.099 ns at fast, so the
+tester clock needs no balancing between the three ports beyond 0.43 ns. The Liberty views carry the same delays as
+the minimum and maximum clock tree path of each clock pin.
 
 Resets
 ------
+
+``por_n`` (low active) resets all three domains, and ``retune_req`` (high active) resets the ck_data domain alone.
+Both are asynchronous and may rise and fall at any time. They are synchronized inside the block, so the chip needs
+no synchronizer of its own.
 
 ==============  ============  ===================================================================================
 Input           Minimum       Condition
 ==============  ============  ===================================================================================
 ``por_n`` low   100 ns        ck_data, ck_servo and pclk running
-``retune_req``  100 ns        pclk running
+``retune_req``  100 ns        pclk running, so that pclk sees the ck_data reset (two pclk cycles) before it ends
+high
 ==============  ============  ===================================================================================
 
-Both are asynchronous and may change at any time. They are synchronized inside the block, and the chip needs no
-synchronizer of its own. Neither may glitch shorter than its minimum.
+Neither input may glitch shorter than its minimum. Each reaches nothing but the first stages of the reset
+synchronizers, eight flip-flop reset pins for ``por_n`` and two of them for ``retune_req``. The block's SDC bounds
+the path from the port to those pins by one ck_data period (``set_max_delay 7.142``) and leaves their removal
+untimed, because the assertion is asynchronous to every clock. The chip's wire up to the port is outside that
+budget. After the input ends, each domain leaves reset on its own clock.
+
+===========  ===========================================================
+Domain       Out of reset after the input ends
+===========  ===========================================================
+pclk         3 pclk edges
+ck_servo     3 ck_servo edges
+ck_data      6 ck_data edges, the first 4 on the raw clock
+===========  ===========================================================
+
+While a domain is in reset, its inputs are ignored and its valid and ready outputs are low. ``por_n`` and
+``retune_req`` together act as ``por_n``.
+
+Stopping and restarting ck_data
+-------------------------------
+
+The PLL that drives ck_data is retuned on a change of tape speed, and ck_data may stop or run irregularly only while
+``retune_req`` holds its domain in reset. The drive controller:
+
+1. raises ``retune_req``. The ck_data domain enters reset at once. Its root gate closes two raw ck_data cycles
+   later, so ck_data must keep running cleanly for at least two cycles after ``retune_req`` rises;
+2. retunes the PLL. ck_data may stop or run at any frequency in this step;
+3. writes ``RATE`` for the new sample rate and any other configuration, then writes 1 to ``COMMIT``;
+4. waits until ``STATUS.PUBLISHED`` reads 1. The model has then republished the prediction bank from its last fit
+   with the new ``RATE``;
+5. lowers ``retune_req`` once the PLL has locked at 140 MHz or less, at least 100 ns after step 1 and at least one
+   ck_servo cycle after step 4.
+
+The ck_data domain leaves reset six ck_data edges after step 5, loads the committed configuration and the
+published bank, and releases its first outputs once each track's lag has reached its offset. The root gate opens
+synchronously, so the gated clock never carries a short pulse. A track's ADC samples are numbered from its reset,
+so the first sample with ``adc_valid`` high after the release is sample 0. If the tape has not moved since
+``por_n``, there is no fit to republish, and the tracks keep ``det_valid`` low until the first fit arrives.
 
 Test
 ----
 
+The block has full scan in eight chains of ``sg13g2_sdfrbpq_1`` flip-flops, each chain within one clock domain. The
+SRAMs are not in the chains.
+
+=====  ========  ========================  ================
+Chain  Domain    Ports                     Flip-flops (r05)
+=====  ========  ========================  ================
+0      ck_data   scan_in[0], scan_out[0]   616
+1      ck_data   scan_in[1], scan_out[1]   616
+2      ck_data   scan_in[2], scan_out[2]   617
+3      ck_data   scan_in[3], scan_out[3]   616
+4      ck_data   scan_in[4], scan_out[4]   616
+5      ck_data   scan_in[5], scan_out[5]   617
+6      ck_servo  scan_in[6], scan_out[6]   1,705
+7      pclk      scan_in[7], scan_out[7]   1,049
+=====  ========  ========================  ================
+
+The lengths are those of ``scan_chains.txt`` in the flow's reports of r05, 6,452 flip-flops in all.
+
 ==============  ==============================================================================================
 Pin             Use
 ==============  ==============================================================================================
-``test_mode``   0 in functional use. 1 in every test mode: resets follow ``por_n``, ``retune_req`` is ignored,
-                and the ck_data root gate is open.
-``scan_en``     0 in functional use. 1 shifts the chains, opens every clock gate and holds the SRAMs disabled.
-``scan_in``     chain inputs: 0 to 5 on ck_data, 6 on ck_servo, 7 on pclk
-``scan_out``    chain outputs, in the same order
+``test_mode``   0 in functional use. 1 in every test mode: each reset follows ``por_n``, ``retune_req`` is
+                ignored, and the ck_data root gate is open.
+``scan_en``     0 in functional use. 1 shifts the chains, opens every bank clock gate and holds the SRAMs'
+                memory enables low.
+``scan_in``     chain inputs
+``scan_out``    chain outputs; 0 in the RTL
 ==============  ==============================================================================================
 
-In the shift mode the tester drives one 25 MHz clock on ``ck_data``, ``ck_servo`` and ``pclk``. The chains do not
-include the SRAMs, whose BIST ports are tied inactive.
+In the shift mode the tester drives one clock of at most 25 MHz (40 ns in ``dtp_shift.sdc``) on ``ck_data``,
+``ck_servo`` and ``pclk`` together, holds ``test_mode`` and ``scan_en`` at 1, and uses ``por_n`` as an ordinary
+input whose recovery and removal are timed against the test clock. Every input and output of the block is timed in
+that mode with a quarter period of port delay. In functional use ``test_mode`` and ``scan_en`` must be tied or
+driven to 0, and ``scan_in`` may be tied.
 
-Power
------
+SRAM pins
+---------
 
-The block's supply pins are vertical TopMetal1 straps. The chip connects them from TopMetal2 and owns that layer.
-The block's own share of the static IR drop limit of 3% is reported in the run records.
+The eight SRAMs are ``RM_IHPSG13_2P_256x16_c2_bm_bist`` macros inside the block, and none of their pins reaches a
+port. The chip cannot run the macros' own BIST.
+
+====================================================  ===============  ==========================================
+Macro pins                                            Tied to          Reason
+====================================================  ===============  ==========================================
+``A_BIST_*``, ``B_BIST_*`` (clock, enables, address,  0                BIST multiplexer off, functional ports in
+data, byte mask)                                                       use
+``A_DLY``, ``B_DLY``                                  1                internal timing setting that the macro's
+                                                                       data sheet requires
+``A_BM``, ``B_BM``                                    all 1            every bit written
+``A_REN``, ``B_WEN``, ``B_DIN``                       0                port A writes only, port B reads only
+``A_DOUT``                                            open             unused
+====================================================  ===============  ==========================================
+
+Spare cells
+-----------
+
+Spare gates and flip-flops for a metal-only fix are spread over the block. Their kinds, counts and places per band
+are given in :doc:`spec` (Floorplan, Spare cells).
+
+Hand-off views
+--------------
+
+``make views`` writes the views below into ``build/views``. The r05 views were written from that run's final
+layout.
+
+======================================  ==============================================================
+File                                    Content
+======================================  ==============================================================
+``dtp.gds``                             layout
+``dtp.lef``                             abstract: outline, pins, supply straps, obstructions
+``dtp_slow_1p08V_125C.lib``             timing model, slow corner (SRAM view slow_1p08V_125C)
+``dtp_typ_1p20V_25C.lib``               timing model, typical corner (SRAM view typ_1p20V_25C)
+``dtp_fast_1p32V_m40C.lib``             timing model, fast corner (SRAM view fast_1p32V_m55C)
+``dtp.v``                               gate-level netlist
+``dtp.spef``                            parasitics by the platform's extraction rules, one nominal corner
+``dtp_func.sdc``, ``dtp_shift.sdc``     the block's constraints of both modes
+======================================  ==============================================================
+
+Each Liberty model is written from the functional constraints without the block's stand-in port drivers, so the
+chip's own input transitions and loads apply. It holds the setup and hold of every input against its clock, the
+clock to output of every output, and the clock tree delays of the clock pins. It leaves out:
+
+* the shift mode. The scan ports appear only with their functional timing (``scan_en`` at 0), so scan shift must
+  be timed on the netlist and SPEF with ``dtp_shift.sdc``;
+* ``test_mode`` and ``scan_en``, which are constants in the functional mode and carry no arc;
+* recovery, removal and hold of ``por_n`` and ``retune_req``. Both appear as setup checks that stand for the
+  ``set_max_delay`` budget of one ck_data period;
+* the paths inside the block, the clock domain crossings and their exceptions;
+* internal power.
+
+A chip-level check of the resets, of the scan shift or of the crossings reads the netlist and SPEF with the
+block's SDC instead of the Liberty models.
