@@ -131,7 +131,7 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 ci: ci-function ci-place ci-early
 
 # project checks that sign-off does not make
-.PHONY: scan-check x-check latency-check
+.PHONY: scan-check x-check latency-check negative-checks
 SCAN_ODB ?= $(RESULTS)/3_place.odb
 SCAN_NETLIST ?= build/checks/scan/dtp_place.v
 SCAN_CHAINS ?= $(FLOW_WORK)/reports/ihp-sg13g2/dtp/base/scan_chains.txt
@@ -234,3 +234,7 @@ sram-hold:
 			REPORT_SPEF=$(subst %,$${corner},$(REPORT_SPEF)) || status=1; \
 	done; \
 	exit $$status
+
+# each of the project's checks on a bad input, by hand (about 50 minutes)
+negative-checks:
+	tests/negative/run.sh

@@ -367,7 +367,7 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - ``x-check: FAIL on .../dtp.v: 1 unknown control outputs from 106.001 ns`` (``pready=x``)
    * - ``make latency-check``
      - The RTL with one ck_data register stage between ``u_mailbox`` and the tracks (``latency_one_stage``)
-     - Passes with ``data 6 ck_data (limit 6)``, against 5 without the stage
+     - ``latency-check: FAIL on .../dtp.sv: data side 6 cycles, the spec gives 5``
    * - ``make latency-check``
      - The same with two stages (``latency_two_stages``)
      - ``latency-check: FAIL on .../dtp.sv: data side 7 > 6, tracks 0 1 2 3 4 5 6 7``
@@ -397,9 +397,9 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - ``Warning: There are 2 input ports missing set_input_delay.`` (``por_n``, ``retune_req``), then
        ``ci: check_setup``
 
-One case is a miss. One extra feedforward stage brings the data side to its limit of 6 ck_data cycles and not
-over it, since the design has one cycle of margin there and in the trim loop (7 of 8). The latency check measures
-the extra cycle but compares it only with the limit, so a stage added within the margin is not reported.
+Every case fails as expected. The one-stage case first passed, since the design has one cycle of margin on the
+data side (5 of 6) and in the trim loop (7 of 8) and the latency check compared its counts only with the limits.
+The check now also compares each count with the design's, and the table shows it after that change.
 
 The clock slew part of the clock report has not been seen to fail. Neither SDC sets a clock slew limit, so the
 report prints ``the SDC sets no clock slew limit`` for each domain and goes on.
