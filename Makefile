@@ -208,8 +208,16 @@ $(FINAL_NETLIST): $(RESULTS)/7_eco.gds
 	mkdir -p $(@D)
 	SCAN_ODB=$(abspath $(RESULTS))/7_eco.odb SCAN_NETLIST=$@ openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl
 
+# the restart run from three seeds, the reset and crossing runs on the final netlist
+.PHONY: bench-netlist
+bench-netlist: $(FINAL_NETLIST)
+	python3 tests/bench/bench_netlist.py $(FINAL_NETLIST) +test=restart+seed=1 +test=restart+seed=2 \
+		+test=restart+seed=3 +test=resets+seed=1 +test=crossings+seed=1 --work build/checks/bench \
+		--threads $(CHECK_THREADS)
+
 own-checks: $(FINAL_NETLIST)
 	status=0; \
+	$(MAKE) bench-netlist || status=1; \
 	$(MAKE) scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) x-check XCHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) latency-check LATENCY_NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -219,9 +227,11 @@ own-checks: $(FINAL_NETLIST)
 	$(MAKE) sram-hold REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
 	exit $$status
 
+# --record appends the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --record
 signoff: $(RESULTS)/7_eco.gds views
 	status=0; \
-	signoff run signoff/dtp.toml -j 8 || status=1; \
+	signoff run signoff/dtp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
