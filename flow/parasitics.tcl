@@ -3,7 +3,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Sign-off extracts with 20 ohm vias and 22 ohm contacts, and times the slow corner with 12% more wire
 # capacitance and the fast one with 12% less. The estimates follow it at each corner, so that the repairs see
 # the wires that sign-off will see. A one-corner session takes its corner from REPORT_CORNER.
-set wire_scale {slow 1.12 typ 1.0 fast 0.88}
+set wire_scale {slow 1.12 fast 0.88}
 set via_ohms {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 set tech [ord::get_db_tech]
 set cap_unit [expr {[sta::capacitance_ui_sta 1.0] / [sta::distance_ui_sta 1.0]}]
