@@ -61,3 +61,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,000,821
+   * - :doc:`r06_closure`
+     - 6f6c898
+     - GDS and ECO, sign-off without the RTL checks
+     - +0.075
+     - 0
+     - +0.028 func, +0.081 shift
+     - 0 (global route)
+     - 0
+     - 1,002,400
