@@ -428,3 +428,11 @@ A buffer write enable stuck at 1 only adds writes to the word that is being pack
 after its proper write. The word 512 samples back at the same address is never read, because the lag stays below
 481. The ``data_answered_q`` term in ``dtp_regs`` keeps pclk from answering a ck_data request twice, but ck_data
 lowers its request one cycle before it acknowledges, so pclk never sees the request after the acknowledge.
+
+One mutant of the whole design survives: bit 2 of the upper correction clamp's compare in ``dtp_trim`` inverted, so
+that ``correction_sum > 16379`` replaces ``> 16383`` while the subtracted 16383 stays. It differs only when the sum
+is exactly 16380, 16381 or 16382, and then by at most three units of 2^-16 sample per output. The clamp streams
+reach and pass the clamp, but their sum lands on those three values at most once a stream, which does not move an
+output. A loop that holds its sum on the clamp needs an increment of at least 1.25 samples at a stable gain, above
+what the trim run's fit allows, and its timing error noise spreads the sum over about 1,200 units. No stream that
+catches it has been found.
