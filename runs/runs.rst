@@ -70,3 +70,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,002,400
+   * - :doc:`r07_outline`
+     - ab53516
+     - detailed routing, stopped (die over the frozen outline)
+     - -0.452 (global route estimate)
+     - -4.89
+     - +0.092
+     - 0 (global route)
+     - 
+     - 
