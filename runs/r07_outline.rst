@@ -16,9 +16,9 @@ The script now keeps the frozen core and only reports the utilization, which is 
 above 54% (commit c20ff83).
 
 What the run showed up to global route: 260 spare cells placed in 40 clusters (0.48% of 54,407 logic cells), eight
-chains stitched with their port buffers, global route without overflow, and a worst setup slack of -0.241 ns at
-slow on the global route estimate (-0.106 ns in r06 at the same stage), at track 7's fetch clock gate enable in
-``u_deskew``. r06 gained 0.18 ns from this stage to sign-off; the ECO stage's setup repair covers the rest.
+chains stitched with their port buffers, global route without overflow, and a worst setup slack at slow of -0.452 ns
+in the flow's metric (-0.106 ns in r06 at the same stage). A report from the stage's SPEF put the worst endpoint,
+at -0.241 ns, on track 7's fetch clock gate enable in ``u_deskew``. r06 gained 0.18 ns from this stage to sign-off; the ECO stage's setup repair covers the rest.
 
 ========================================  ====================  ====================
 Figure at global route (slow, estimate)   r06                   r07
