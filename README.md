@@ -18,7 +18,7 @@ side and register file in the north band with the APB pins, and the scan pins on
 
 Figures come from the runs named; each run record in `runs/` gives its commit. Run r06 (commit 6f6c898) is the
 latest routed layout with sign-off; its RTL is the one before the last two RTL changes (servo clock gates, trim
-loop integral), whose layout run is in progress and not recorded yet. Run r05 (392e773) is the latest whole
+loop integral). Run r05 (392e773) is the latest whole
 sign-off with the RTL-level checks.
 
 | Target | Limit | Result | Run |
@@ -56,8 +56,10 @@ bad input (`make negative-checks`, `doc/verification.rst`); the hand-off views (
 
 Open:
 
-- the whole `make signoff` on the final RTL (a53ee20) with the spare cells has not been recorded; r06's layout is of
-  the RTL before it, and its sign-off ran without the RTL-level checks;
+- the whole `make signoff` on the final RTL (a53ee20) with the spare cells inside the frozen outline has not been
+  recorded; r06's layout is of the RTL before it, and its sign-off ran without the RTL-level checks; r07 on the final
+  RTL grew the die past the frozen outline and was stopped (`runs/r07_outline.rst`), and the floorplan now keeps the
+  frozen core;
 - the correction clamp of `dtp_trim` with one bit changed in its compare (16379 for 16383) survives: it shows only
   when the correction sum is exactly 16380 to 16382, which no stream holds; a stimulus that sits on that value was
   tried and not found;
