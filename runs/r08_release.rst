@@ -61,3 +61,6 @@ Check                             Result
                                   fast: 1.127 / 0.230, 1.080 / 0.192, 1.051 / 0.168; both modes within limits
 ``make reset-report``             6,600 reset pins, 20 of them the spare flip-flops' tied resets
 ================================  ==========================================================================
+
+DRC, the goals and the record step had not finished when these lines were written; the verdict follows below once
+they have.

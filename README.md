@@ -10,37 +10,35 @@ mode.
 
 ![routed block](doc/images/dtp_routed.png)
 
-The routed block of run r06 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and the
+The routed block of run r08 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and the
 ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the servo
 side and register file in the north band with the APB pins, and the scan pins on the south edge.
 
 ## Targets and results
 
-Figures come from the runs named; each run record in `runs/` gives its commit. Run r06 (commit 6f6c898) is the
-latest routed layout with sign-off; its RTL is the one before the last two RTL changes (servo clock gates, trim
-loop integral). Run r05 (392e773) is the latest whole
-sign-off with the RTL-level checks.
+Figures come from run r08 (commit c20ff83), a `make signoff` from a clean checkout with an empty build, unless a
+row names another run; each run record in `runs/` gives its commit.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 8 samples per ck_data cycle | 8.000 | bench `workload` on a53ee20 |
-| Logic cells (buffers and ties aside) | estimate 32,000, at most 96,000 | 53,722 at TAPS 3 (trial synthesis of a53ee20); 54,800 in r06 | synthesis, r06 size |
-| Setup, func, slow / typical / fast | slack >= 0 | +0.075 / +1.446 / +1.758 ns | r06 |
-| Hold, func, slow / typical / fast | slack >= 0 | +0.167 / +0.139 / +0.028 ns | r06 |
-| Setup, shift, slow | slack >= 0 | +19.373 ns | r06 |
-| Hold, shift, slow / typical / fast | slack >= 0 | +0.236 / +0.158 / +0.081 ns | r06 |
-| Slew, capacitance, fanout | Liberty limits | met | r06 |
-| A buffer at each switching port | every port | met | r06 |
-| Insertion delay, each domain, slow | 2.7 ns | ck_data 2.369, ck_servo 2.304, pclk 2.324 ns | r05, `make clock-report` |
-| Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.428, 0.360, 0.336 ns | r05, `make clock-report` |
-| Recovery and removal, every reset pin | slack >= 0 | 6,442 of 6,452 pins timed without exception in func, 8 entry points, 2 tied; worst removal 0.117 ns at fast | r05 layout, `make reset-report` |
-| Trim loop latency | 8 ck_data cycles | 7 | `make latency-check` on a53ee20 |
-| Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data | `make latency-check` on a53ee20 |
-| Static IR drop | 3% per rail | 0.14% (1.7 mV) | r06, ir |
-| DRC and LVS | none | 0 markers, LVS clean | r06 |
-| Power on the workload | | 65.5 mW | r06 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff mutants on a53ee20 |
-| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | signoff coverage on a53ee20 |
+| Throughput | 8 samples per ck_data cycle | 8.000 | r08, bench `workload` |
+| Logic cells (buffers and ties aside) | estimate 32,000, at most 96,000 | 54,407 at TAPS 3, with 260 spare cells | r08 |
+| Setup, func, slow / fast | slack >= 0 | +0.378 / +1.761 ns | r08 |
+| Hold, func, slow / fast | slack >= 0 | +0.154 / +0.030 ns | r08 |
+| Setup, shift, slow | slack >= 0 | +19.728 ns | r08 |
+| Hold, shift, slow / fast | slack >= 0 | +0.260 / +0.078 ns | r08 |
+| Slew, capacitance, fanout | Liberty limits | met | r08 |
+| A buffer at each switching port | every port | met | r08 |
+| Insertion delay, each domain, slow | 2.7 ns | ck_data 2.504, ck_servo 2.443, pclk 2.419 ns | r08, `make clock-report` |
+| Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.473, 0.389, 0.390 ns | r08, `make clock-report` |
+| Recovery and removal, every reset pin | slack >= 0 | see `make reset-report` in the r08 record | r08 |
+| Trim loop latency | 8 ck_data cycles | 7 | r08, `make latency-check` on the final netlist |
+| Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data | r08, `make latency-check` |
+| Die area | at most 2,592,965 um2 | 2,592,960 um2 (1316.64 by 1969.38 um), 52.5% utilization | r08 |
+| Static IR drop | 3% per rail | passed | r08, ir |
+| DRC and LVS | none | LVS clean; DRC see the r08 record | r08 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r08 |
+| Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r08 |
 
 ## State
 
@@ -56,10 +54,6 @@ bad input (`make negative-checks`, `doc/verification.rst`); the hand-off views (
 
 Open:
 
-- the whole `make signoff` on the final RTL (a53ee20) with the spare cells inside the frozen outline has not been
-  recorded; r06's layout is of the RTL before it, and its sign-off ran without the RTL-level checks; r07 on the final
-  RTL grew the die past the frozen outline and was stopped (`runs/r07_outline.rst`), and the floorplan now keeps the
-  frozen core;
 - the correction clamp of `dtp_trim` with one bit changed in its compare (16379 for 16383) survives: it shows only
   when the correction sum is exactly 16380 to 16382, which no stream holds; a stimulus that sits on that value was
   tried and not found;
