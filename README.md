@@ -34,7 +34,7 @@ row names another run; each run record in `runs/` gives its commit.
 | Recovery and removal, every reset pin | slack >= 0 | see `make reset-report` in the r08 record | r08 |
 | Trim loop latency | 8 ck_data cycles | 7 | r08, `make latency-check` on the final netlist |
 | Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data | r08, `make latency-check` |
-| Die area | at most 2,592,965 um2 | 2,592,960 um2 (1316.64 by 1969.38 um), 52.5% utilization | r08 |
+| Die area | at most 2,592,965 um2 | 2,592,965 um2 (1316.64 by 1969.38 um), 52.5% utilization | r08 |
 | Static IR drop | 3% per rail | passed | r08, ir |
 | DRC and LVS | none | LVS clean; DRC see the r08 record | r08 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r08 |
@@ -45,7 +45,7 @@ row names another run; each run record in `runs/` gives its commit.
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, `doc/integration.rst`), the review table
 (`doc/design_review.rst`), the RTL of every unit, the reference model and the self-checking testbench, whose nine
 runs pass on the RTL; the restart simulation (twenty stops at random phases, half restarted at 70 MHz, settable
-seed) and the reset and crossing runs, which also pass on r05's netlist (`tests/bench/bench_netlist.py`); the trim
+seed) and the reset and crossing runs, which also pass on r08's final netlist (`make bench-netlist`); the trim
 loop's working range, derived in the spec and covered by fixed-seed closed-loop streams; clock gates on the servo
 channels; the constraints of both modes; the flow to GDS with the SRAM column, pins, grid, eight scan chains with
 their port buffers, 260 spare cells and an ECO stage on the routed database (`make eco`), with wire estimates at
@@ -59,9 +59,12 @@ Open:
   tried and not found;
 - two control mutants survive (the buffer write enable stuck at 1, and the request answer flag in `dtp_regs`); no
   input within the interface rules was found that shows either;
-- the clock report's slew part has never failed, since neither SDC sets a clock slew limit.
+- the clock report's slew part has never failed, since neither SDC sets a clock slew limit;
+- `doc/integration.rst` still gives r05's clock insertion delays and chain lengths, and names that run; r08's are in
+  its record;
+- release 1.0 waits for the verdict of r08, whose DRC had not finished when this README was written.
 
-The RTL is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze). The design is not signed off.
+The RTL is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze).
 
 ## Use
 
