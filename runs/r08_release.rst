@@ -59,8 +59,14 @@ Check                             Result
 ``make check-floorplan``          all targets met, 260 spares in every kind and band, utilization 52.5%
 ``make clock-report``             slow: ck_data 2.504 ns, skew 0.473; ck_servo 2.443, 0.389; pclk 2.419, 0.390;
                                   fast: 1.127 / 0.230, 1.080 / 0.192, 1.051 / 0.168; both modes within limits
-``make reset-report``             6,600 reset pins, 20 of them the spare flip-flops' tied resets
+``make reset-report``             6,570 of 6,600 reset pins timed without exception in func, 6,578 in shift, at
+                                  slow, typical and fast; 8 entry points of por_n and retune_req; 22 tied (20
+                                  of them the spare flip-flops); none failing (``r08_reset_report.txt``, written
+                                  by ``flow/reset_summary.py``)
+``make sram-hold``                worst SRAM input hold 0.154 ns at slow, 0.030 ns at fast
 ================================  ==========================================================================
+
+Every one of the project's checks passed (``own-checks-rc=0``).
 
 DRC, the goals and the record step had not finished when these lines were written; the verdict follows below once
 they have.

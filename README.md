@@ -31,7 +31,7 @@ row names another run; each run record in `runs/` gives its commit.
 | A buffer at each switching port | every port | met | r08 |
 | Insertion delay, each domain, slow | 2.7 ns | ck_data 2.504, ck_servo 2.443, pclk 2.419 ns | r08, `make clock-report` |
 | Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.473, 0.389, 0.390 ns | r08, `make clock-report` |
-| Recovery and removal, every reset pin | slack >= 0 | see `make reset-report` in the r08 record | r08 |
+| Recovery and removal, every reset pin | slack >= 0 | 6,570 of 6,600 pins timed without exception in func (8 entry points, 22 tied), none failing, three corners | r08, `make reset-report` |
 | Trim loop latency | 8 ck_data cycles | 7 | r08, `make latency-check` on the final netlist |
 | Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data | r08, `make latency-check` |
 | Die area | at most 2,592,965 um2 | 2,592,965 um2 (1316.64 by 1969.38 um), 52.5% utilization | r08 |
