@@ -68,5 +68,9 @@ Check                             Result
 
 Every one of the project's checks passed (``own-checks-rc=0``).
 
-DRC, the goals and the record step had not finished when these lines were written; the verdict follows below once
-they have.
+Sign-off then passed DRC (1,681 s) and the goals, and gave its verdict::
+
+    SIGNOFF PASS dtp: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... power_mw=68.002 ... setup_slack_ns=0.37839 hold_slack_ns=0.030124 timed_endpoints=40381
+
+The figures are appended to ``runs/signoff.csv``. This is release 1.0.

@@ -79,3 +79,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 
      - 
+   * - :doc:`r08_release`
+     - c20ff83
+     - release: make signoff from a clean checkout, SIGNOFF PASS
+     - +0.378
+     - 0
+     - +0.030 func, +0.078 shift
+     - 0 (global route)
+     - 0
+     - 1,020,500

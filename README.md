@@ -16,8 +16,9 @@ side and register file in the north band with the APB pins, and the scan pins on
 
 ## Targets and results
 
-Figures come from run r08 (commit c20ff83), a `make signoff` from a clean checkout with an empty build, unless a
-row names another run; each run record in `runs/` gives its commit.
+**Release 1.0: run r08 on commit c20ff83, SIGNOFF PASS** (`make signoff` from a clean checkout with an empty
+build, 28 checks passed, and every one of the project's checks passed). Figures come from r08; each run record in
+`runs/` gives its commit.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -36,7 +37,8 @@ row names another run; each run record in `runs/` gives its commit.
 | Feedforward latency | 40 ck_servo + 6 ck_data | 19 ck_servo + 5 ck_data | r08, `make latency-check` |
 | Die area | at most 2,592,965 um2 | 2,592,965 um2 (1316.64 by 1969.38 um), 52.5% utilization | r08 |
 | Static IR drop | 3% per rail | passed | r08, ir |
-| DRC and LVS | none | LVS clean; DRC see the r08 record | r08 |
+| Power on the workload | | 68.0 mW | r08, power |
+| DRC and LVS | none | 0 DRC markers, LVS clean | r08 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r08 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r08 |
 
@@ -61,10 +63,9 @@ Open:
   input within the interface rules was found that shows either;
 - the clock report's slew part has never failed, since neither SDC sets a clock slew limit;
 - `doc/integration.rst` still gives r05's clock insertion delays and chain lengths, and names that run; r08's are in
-  its record;
-- release 1.0 waits for the verdict of r08, whose DRC had not finished when this README was written.
+  its record.
 
-The RTL is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze).
+The RTL is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze). The block is signed off as release 1.0 (r08).
 
 ## Use
 
