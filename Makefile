@@ -7,7 +7,7 @@ LOGS := $(FLOW_WORK)/logs/ihp-sg13g2/dtp/base
 STAMPS := $(FLOW_WORK)/stamps
 FLOORPLAN_AREA := $(FLOW_WORK)/floorplan_area.mk
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) VERILOG_FILES="$(RTL)"
 
 .PHONY: synth floorplan place cts route final eco ci-place check-floorplan FORCE
@@ -115,7 +115,7 @@ reset-report:
 	exit $$status
 
 # generated sources and vectors equal their generators' output
-.PHONY: generated ci-function ci-early ci
+.PHONY: generated ci-function ci-early ci-1.1 ci
 generated:
 	python3 model/gen_coef.py --check
 	rm -rf build/cases
@@ -128,7 +128,11 @@ ci-function: generated
 ci-early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/dtp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j 8
 
-ci: ci-function ci-place ci-early
+# revision 1.1: the patched copy's bench
+ci-1.1: r1_1-src
+	signoff run signoff/dtp_r1_1.toml --only lock,design,bench --out build/signoff/ci_r1_1 -j 8
+
+ci: ci-function ci-1.1 ci-place ci-early
 
 # project checks that sign-off does not make
 .PHONY: scan-check x-check latency-check negative-checks
@@ -186,20 +190,29 @@ $(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_4_stream ECO_STEP=stream ECO_INPUT=7_eco.def \
 		ECO_OUTPUT=7_eco.gds
 
-# hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC of both modes
+# hand-off views of each revision, in a folder each: GDS, LEF, Liberty for each corner, netlist, SPEF and the
+# SDC of both modes
 VIEWS := build/views
-.PHONY: views
-views: $(RESULTS)/7_eco.gds
-	mkdir -p $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout VIEWS_DIR=$(CURDIR)/$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+.PHONY: views views-1.0 views-1.1
+views: views-1.0 views-1.1
+
+# $(1) flow command, $(2) results, $(3) database stem, $(4) folder
+define write_views
+	mkdir -p $(4)
+	$(1) run RUN_SCRIPT=flow/views_layout.tcl RUN_LOG_NAME_STEM=views_layout VIEWS_DIR=$(CURDIR)/$(4) \
+		VIEW_DB=$(3).odb
+	$(1) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow VIEWS_DIR=$(CURDIR)/$(4) VIEW_DB=$(3).odb \
 		VIEW_CORNER=slow_1p08V_125C VIEW_SRAM_CORNER=slow_1p08V_125C
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_typ VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+	$(1) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_typ VIEWS_DIR=$(CURDIR)/$(4) VIEW_DB=$(3).odb \
 		VIEW_CORNER=typ_1p20V_25C VIEW_SRAM_CORNER=typ_1p20V_25C
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_DIR=$(CURDIR)/$(VIEWS) \
+	$(1) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast VIEWS_DIR=$(CURDIR)/$(4) VIEW_DB=$(3).odb \
 		VIEW_CORNER=fast_1p32V_m40C VIEW_SRAM_CORNER=fast_1p32V_m55C
-	cp $(RESULTS)/7_eco.gds $(VIEWS)/dtp.gds
-	cp constraints/dtp_func.sdc constraints/dtp_shift.sdc $(VIEWS)/
+	cp $(2)/$(3).gds $(4)/dtp.gds
+	cp constraints/dtp_func.sdc constraints/dtp_shift.sdc $(4)/
+endef
+
+views-1.0: $(RESULTS)/7_eco.gds
+	$(call write_views,$(ORFS),$(RESULTS),7_eco,$(VIEWS)/1.0)
 
 # the whole sign-off of the routed block, then the project's own checks on the final layout
 FINAL_NETLIST := build/checks/dtp_final.v
@@ -227,11 +240,16 @@ own-checks: $(FINAL_NETLIST)
 	$(MAKE) sram-hold REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
 	exit $$status
 
-# --record appends the figures to runs/signoff.csv
+# --record appends the figures to runs/signoff.csv. Both revisions are signed off side by side.
 SIGNOFF_FLAGS ?= --record
-signoff: $(RESULTS)/7_eco.gds views
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff-1.0 signoff-1.1
+signoff:
+	$(MAKE) -k -j2 signoff-1.0 signoff-1.1
+
+signoff-1.0: $(RESULTS)/7_eco.gds views-1.0
 	status=0; \
-	signoff run signoff/dtp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/dtp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -244,6 +262,8 @@ sram-hold:
 			REPORT_SPEF=$(subst %,$${corner},$(REPORT_SPEF)) || status=1; \
 	done; \
 	exit $$status
+
+include eco/r1_1/rules.mk
 
 # each of the project's checks on a bad input, by hand (about 50 minutes)
 negative-checks:

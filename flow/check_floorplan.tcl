@@ -332,7 +332,8 @@ if {$longest - $shortest > 1} {
   miss "ck_data chains from $shortest to $longest flops"
 }
 
-# spares by kind and band, inputs tied
+# spares by kind and band, free ones with their inputs tied
+# An ECO takes spares into use, and CHECK_SPARES_IN_USE gives how many it took.
 set spare_kinds {inv 1 nand2 1 nor2 1 buf 1 dff 0}
 set bands {north channel0 channel1 channel2 channel3}
 for {set track 0} {$track < 8} {incr track} {
@@ -340,8 +341,11 @@ for {set track 0} {$track < 8} {incr track} {
 }
 set spares_by_kind {}
 set spares_by_band {}
+set free_by_kind {}
+set in_use {}
 foreach kind [dict keys $spare_kinds] {
   dict set spares_by_kind $kind 0
+  dict set free_by_kind $kind 0
 }
 foreach band $bands {
   dict set spares_by_band $band 0
@@ -367,6 +371,7 @@ foreach inst [$block getInsts] {
   if {![dict get $spare_kinds $kind] && [$inst isDoNotTouch]} {
     miss "spare flop [$inst getName] is dont_touch"
   }
+  set free 1
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
@@ -380,8 +385,13 @@ foreach inst [$block getInsts] {
       }
     }
     if {!$tied} {
-      miss "spare [$inst getName]/[[$iterm getMTerm] getName] is not tied"
+      set free 0
     }
+  }
+  if {$free} {
+    dict incr free_by_kind $kind
+  } else {
+    lappend in_use [$inst getName]
   }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -418,6 +428,12 @@ foreach inst [$block getInsts] {
 }
 puts "spares by kind: $spares_by_kind"
 puts "spares by band: $spares_by_band"
+puts "spares free by kind: $free_by_kind"
+puts "spares in use: [llength $in_use] ([lsort -dictionary $in_use])"
+set expected_in_use [expr {[info exists ::env(CHECK_SPARES_IN_USE)] ? $::env(CHECK_SPARES_IN_USE) : 0}]
+if {[llength $in_use] != $expected_in_use} {
+  miss "[llength $in_use] spares in use, $expected_in_use expected"
+}
 dict for {kind count} $spares_by_kind {
   if {$count == 0} {
     miss "no spare $kind"

@@ -1,5 +1,5 @@
 # one corner a session: with several corners loaded, every view would take the slow clock-to-output
-read_db $::env(RESULTS_DIR)/7_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(VIEW_DB)
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$::env(VIEW_CORNER).lib
 read_liberty $::env(SRAM_DIR)/lib/$::env(SRAM_NAME)_$::env(VIEW_SRAM_CORNER).lib
 

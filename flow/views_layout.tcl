@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/7_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(VIEW_DB)
 set views $::env(VIEWS_DIR)
 
 # parasitics by the platform's extraction rules
