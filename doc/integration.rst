@@ -6,8 +6,9 @@ synchronizers. The chip places it, connects its signal pins on the die edge and 
 drives three asynchronous clocks and two asynchronous resets, and balances its own clock trees against the block's
 insertion delay. Ports and registers are described in :doc:`interface`, behaviour inside the block in :doc:`spec`.
 
-Figures below come from run r05 (``runs/r05_signoff.rst``), on the final layout of that run and the flow's own
-extraction (``6_final.spef``), unless a table names another source.
+Figures below are those of release 1.0 and come from its run r08 (``runs/r08_release.rst``), on the final layout of
+that run (``7_eco``) and the flow's own extraction of it, unless a table names another source. Revision 1.1 is the
+same block with its routing changed (see Revision 1.1).
 
 Outline
 -------
@@ -66,8 +67,9 @@ VDD     12.86, in five pieces along the west strip    1
 
 The chip owns TopMetal2 over the whole block. It must connect every full-height strap from a TopMetal2 grid through
 TopVia2, and it may route its own signals and supplies over the block on TopMetal2. Nothing of the block lies on
-TopMetal2, and no other layer over the block may be used by the chip. The static IR drop inside the block was 0.14%
-(1.6 mV) on the workload of r05, against a limit of 3% per rail. The chip's grid adds its own drop on top.
+TopMetal2, and no other layer over the block may be used by the chip. The static IR drop inside the block was 0.13%
+(1.6 mV) on VSS and 0.13% (1.55 mV) on VDD in sign-off's analysis of r08 on its workload, against a limit of 3% per
+rail. The chip's grid adds its own drop on top.
 
 Clocks
 ------
@@ -91,24 +93,27 @@ Insertion delay
 Each clock port drives a balanced tree inside the block. The chip balances its own clock tree against the arrival
 at the block's leaves, which are the flip-flop clock pins and the SRAMs' ``A_CLK`` and ``B_CLK``. Arrivals are
 measured from the clock port with the block's on-chip variation derates (0.95 early, 1.05 late) and propagated
-clocks, by ``make clock-report`` on the final layout of r05.
+clocks, by ``make clock-report`` on the final layout of r08 with its extraction at each corner
+(``clock_report_func_slow.log`` and ``clock_report_func_fast.log``).
 
 ========  ======  ===========  ===========  ========  ============
 Domain    Corner  Earliest ns  Latest ns    Skew ns   Leaf pins
 ========  ======  ===========  ===========  ========  ============
-ck_data   slow    1.941        2.369        0.428     3,714
-ck_data   fast    0.892        1.099        0.207     3,714
-ck_servo  slow    1.944        2.304        0.360     1,705
-ck_servo  fast    0.859        1.067        0.208     1,705
-pclk      slow    1.988        2.324        0.336     1,049
-pclk      fast    0.887        1.054        0.167     1,049
+ck_data   slow    2.032        2.504        0.473     3,842
+ck_data   fast    0.897        1.127        0.230     3,842
+ck_servo  slow    2.054        2.443        0.389     1,705
+ck_servo  fast    0.887        1.080        0.192     1,705
+pclk      slow    2.029        2.419        0.390     1,049
+pclk      fast    0.883        1.051        0.168     1,049
 ========  ======  ===========  ===========  ========  ============
 
-The limits of the block are 2.7 ns insertion delay in each domain and a skew of 0.5 ns on ck_data and 0.8 ns on
-the others. The typical corner was not measured in r05. In the shift mode the same trees carry the test clock, and
-the arrivals over all three ports spread from 1.941 to 2.369 ns at slow and 0.859 to 1.099 ns at fast, so the
-tester clock needs no balancing between the three ports beyond 0.43 ns. The Liberty views carry the same delays as
-the minimum and maximum clock tree path of each clock pin.
+The ck_data leaves are 3,826 flip-flop clock pins and the 16 clock pins of the SRAMs. The limits of the block are
+2.7 ns insertion delay in each domain and a skew of 0.5 ns on ck_data and 0.8 ns on the others. The typical corner
+is not measured by ``make clock-report``. In the shift mode the same trees carry the test clock with the same
+arrivals (``clock_report_shift_slow.log`` and ``clock_report_shift_fast.log``). Over all three ports they spread
+from 2.029 to 2.504 ns at slow and 0.883 to 1.127 ns at fast, so the tester clock needs no balancing between the
+three ports beyond 0.48 ns. The Liberty views carry the same delays as the minimum and maximum clock tree path of
+each clock pin.
 
 Resets
 ------
@@ -142,6 +147,21 @@ ck_data      6 ck_data edges, the first 4 on the raw clock
 While a domain is in reset, its inputs are ignored and its valid and ready outputs are low. ``por_n`` and
 ``retune_req`` together act as ``por_n``.
 
+Software after reset
+--------------------
+
+In revision 1.1 every track stays inactive after ``por_n``, releases no output and keeps ``det_valid`` low until
+software has written ``TRACK_ENABLE`` and then written 1 to ``COMMIT``. The usual start-up writes the whole
+configuration, ``TRACK_ENABLE`` included, before its first commit, and then runs unchanged on 1.0, where every
+track is enabled from reset. Software tells the two revisions apart by ``ID`` (:doc:`interface`, Registers). Each
+track writes its ADC samples from the end of its reset whether it is enabled or not. A track that is enabled more
+than 480 samples after its reset has restarted while idle (:doc:`spec`, Overrun), so its first output is not that
+of sample 0.
+
+A ``retune_req`` alone does not clear the committed copy. When the ck_data domain leaves reset it loads the
+committed copy again, as in 1.0, so the tracks that software has enabled restart without a new write of
+``TRACK_ENABLE``.
+
 Stopping and restarting ck_data
 -------------------------------
 
@@ -170,19 +190,20 @@ The block has full scan in eight chains of ``sg13g2_sdfrbpq_1`` flip-flops, each
 SRAMs are not in the chains.
 
 =====  ========  ========================  ================
-Chain  Domain    Ports                     Flip-flops (r05)
+Chain  Domain    Ports                     Flip-flops (r08)
 =====  ========  ========================  ================
-0      ck_data   scan_in[0], scan_out[0]   616
-1      ck_data   scan_in[1], scan_out[1]   616
-2      ck_data   scan_in[2], scan_out[2]   617
-3      ck_data   scan_in[3], scan_out[3]   616
-4      ck_data   scan_in[4], scan_out[4]   616
-5      ck_data   scan_in[5], scan_out[5]   617
+0      ck_data   scan_in[0], scan_out[0]   637
+1      ck_data   scan_in[1], scan_out[1]   638
+2      ck_data   scan_in[2], scan_out[2]   638
+3      ck_data   scan_in[3], scan_out[3]   637
+4      ck_data   scan_in[4], scan_out[4]   638
+5      ck_data   scan_in[5], scan_out[5]   638
 6      ck_servo  scan_in[6], scan_out[6]   1,705
 7      pclk      scan_in[7], scan_out[7]   1,049
 =====  ========  ========================  ================
 
-The lengths are those of ``scan_chains.txt`` in the flow's reports of r05, 6,452 flip-flops in all.
+The lengths are those of ``scan_chains.txt`` in the flow's reports of r08, 6,580 flip-flops in all. The 20 spare
+flip-flops are not in the chains.
 
 ==============  ==============================================================================================
 Pin             Use
@@ -225,11 +246,17 @@ Spare cells
 Spare gates and flip-flops for a metal-only fix are spread over the block. Their kinds, counts and places per band
 are given in :doc:`spec` (Floorplan, Spare cells).
 
+Revision 1.1
+------------
+
+The figures of revision 1.1 (clock insertion delays, scan chain lengths, IR drop and the rest of this document)
+come from the record of its ECO run.
+
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/views``. The r05 views were written from that run's final
-layout.
+``make views`` writes the views below for each revision, those of release 1.0 into ``build/views/1.0`` and those
+of revision 1.1 into ``build/views/1.1``. The views of release 1.0 were written from the final layout of r08.
 
 ======================================  ==============================================================
 File                                    Content

@@ -69,7 +69,7 @@ return the staging value that software wrote. Unused bits read 0 and ignore writ
 ======  ==================  ======  ============  =========================================================
 Offset  Name                Access  Reset         Fields
 ======  ==================  ======  ============  =========================================================
-0x000   ``ID``              RO      0x44545031    identification
+0x000   ``ID``              RO      by revision   identification
 0x004   ``COMMIT``          RW      0             write bit 0 = 1: commit; read bit 0: a commit is outstanding
 0x008   ``STATUS``          RO      0             see below
 0x00C   ``STATUS_CLEAR``    W1C     0             write 1 to clear the sticky ``STATUS`` bit at that position;
@@ -82,14 +82,29 @@ Offset  Name                Access  Reset         Fields
 0x02C   ``SERVO_THRESH``    RW      0x0100        12:0 stripe threshold, signed
 0x030   ``BURST_LEN``       RW      0x4455        3:0 burst A, 7:4 B, 11:8 C, 15:12 D, stripes each
 0x034   ``GAP_MAX``         RW      0x0040        15:0 largest gap between stripes of one burst, in samples
-0x038   ``TRACK_ENABLE``    RW      0xFF          7:0 bit k enables track k
+0x038   ``TRACK_ENABLE``    RW      by revision   7:0 bit k enables track k
 0x100   ``TRACK_OFFSET_k``  RW      0             9:0 offset of track k in samples, signed (k at 0x20 k)
 0x104   ``TILT_COEF_k``     RW      0             11:0 tilt coefficient of track k, signed
 0x108   ``TRIM_GAIN_k``     RW      0             7:0 ``KP``, 15:8 ``KI`` of track k
 0x10C   ``TRACK_LAG_k``     RO      0             9:0 lag of track k, signed, sign-extended to bit 31
 ======  ==================  ======  ============  =========================================================
 
-``ID`` reads the ASCII characters "DTP1". Per-track registers lie at 0x100 + 0x20 k + offset for k = 0 to 7.
+Per-track registers lie at 0x100 + 0x20 k + offset for k = 0 to 7. ``ID`` and the reset value of
+``TRACK_ENABLE`` depend on the revision. ``ID`` reads the ASCII characters "DTP1" in release 1.0 and "DTP2" in
+revision 1.1, so software can tell the two apart.
+
+========  ==============  ============  ===========================================================================
+Revision  ``ID``          Reset of      Software after ``por_n``
+                          TRACK_ENABLE
+========  ==============  ============  ===========================================================================
+1.0       0x44545031      0xFF          needs no write of ``TRACK_ENABLE``, since every track is enabled from reset
+1.1       0x44545032      0x00          must write ``TRACK_ENABLE`` and then 1 to ``COMMIT`` before any track
+                                        becomes active and raises ``det_valid``
+========  ==============  ============  ===========================================================================
+
+In 1.1 the reset value applies to the staging register, the committed copy and ck_data's copy alike. A reset of
+the ck_data domain alone (``retune_req``) leaves the committed copy as software committed it, and ck_data loads it
+again when it leaves reset, as in 1.0. The two revisions have the same ports, registers, latencies and throughput.
 
 ck_servo takes ``RATE``, ``VEL_K``, ``OFFSET_BASE``, ``SERVO_THRESH``, ``BURST_LEN``, ``GAP_MAX``,
 ``TRACK_OFFSET_k`` and ``TILT_COEF_k``. ck_data takes ``TRACK_ENABLE`` and ``TRIM_GAIN_k``. Each takes them only

@@ -79,6 +79,8 @@ Start and release
 A track starts when its reset ends: ``W = 0``, ``R = 0``, the queue is empty and the trim loop is cleared. Samples are
 written from the first valid sample on. The track is *active* once it has loaded a configuration since its reset
 (``dtp_cfg_rx``), has loaded a valid prediction bank since its reset, and its enable bit in ``TRACK_ENABLE`` is set.
+The reset value of ``TRACK_ENABLE`` depends on the revision (see Revisions). In revision 1.1 no track is active after
+``por_n`` until software has written ``TRACK_ENABLE`` and committed it.
 
 An output is *released* in a cycle exactly when the track is active, ``lag >= OFF`` and the queue holds the
 ``TAPS`` samples ``Ri`` to ``Ri + TAPS - 1``. The window's newest sample then lies at or behind ``W - OFF``, so every
@@ -394,8 +396,10 @@ In ``test_mode`` every reset stage passes ``por_n`` straight through and ``retun
 Reset alone                  Effect
 ===========================  ======================================================================================
 ``retune_req``               ck_data domain: tracks restart, mailbox receiver and ck_data configuration shadow
-                             cleared, ck_data status events lost. ck_servo and pclk carry on: frames are fitted and
-                             published, APB accesses complete, a commit counts ck_data as acknowledged.
+                             cleared to their reset values, ck_data status events lost. ck_servo and pclk carry on:
+                             frames are fitted and published, APB accesses complete, a commit counts ck_data as
+                             acknowledged. The committed copy is kept, and the shadow loads it again after the
+                             reset.
 ``por_n``                    every domain, both mailbox banks invalid, configuration at reset values, status cleared
 ===========================  ======================================================================================
 
@@ -546,3 +550,22 @@ in its commit: clock gates on the servo channels' registers (03f12c7), and the t
 streams over its working range (a53ee20). The RTL is frozen at a53ee20. The frozen outline is a die of 1316.64 by 1969.38 um
 (2.593 mm2) with a core of 1301.28 by 1954.26 um. A later change of the RTL needs a reason from a report, a review
 or a failing test, given in its commit and in the run record that follows it.
+
+Revisions
+---------
+
+Release 1.0 is the layout of run r08 (commit c20ff83). Revision 1.1 is made from that layout by a metal-only change
+with spare cells, and its RTL is that of 1.0 with two constants changed:
+
+==========================  ====================  ====================
+Constant                    1.0                   1.1
+==========================  ====================  ====================
+``ID``                      0x44545031 ("DTP1")   0x44545032 ("DTP2")
+Reset of ``TRACK_ENABLE``   0xFF                  0x00
+==========================  ====================  ====================
+
+In 1.1 the new reset value applies to the staging register and the committed copy in pclk and to the ck_data
+shadow. After ``por_n`` every track therefore stays inactive, releases nothing and keeps ``det_valid`` low until
+software has written ``TRACK_ENABLE`` and committed it. A reset of the ck_data domain alone clears the shadow, which
+then loads the committed copy again through the request after the reset (Configuration crossing), so a retune
+restarts the enabled tracks as in 1.0. Ports, registers, latencies and throughput are those of 1.0.

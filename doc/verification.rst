@@ -404,6 +404,53 @@ The check now also compares each count with the design's, and the table shows it
 The clock slew part of the clock report has not been seen to fail. Neither SDC sets a clock slew limit, so the
 report prints ``the SDC sets no clock slew limit`` for each domain and goes on.
 
+Revision 1.1
+------------
+
+Revision 1.1 is verified on a patched copy of the sources (``make r1_1-src`` puts it in ``build/r1_1/src``). The
+patches in ``eco/r1_1`` change the RTL's two constants, the model's reset value of ``TRACK_ENABLE``, the testbench
+and the latency and four-state harnesses, and ``signoff/dtp_r1_1.toml`` runs the bench, coverage and mutants on
+the copy. Six runs needed no change, since configuration 0 of every case file writes ``TRACK_ENABLE`` = 0xFF and
+commits before traffic. The start-up of the reset and crossing runs now writes ``TRACK_ENABLE`` and commits, and
+both harnesses write it before their commits. The test cases are the release's, and the copy's generator still
+writes them unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Check
+     - Run
+     - On the 1.0 RTL
+   * - ``ID`` reads 0x44545032 after ``por_n``
+     - ``apb``
+     - fails (0x44545031)
+   * - ``TRACK_ENABLE`` reads 0 after ``por_n``
+     - ``apb``, and after each ``por_n`` of ``resets`` and ``crossings``
+     - fails (0xFF)
+   * - no ``det_valid`` before the enable is committed, over 2,255 cycles of ADC samples with a valid bank
+     - ``resets``
+     - fails (9,584 outputs)
+   * - a ``retune_req`` before the enable leaves the tracks idle, and a staging write alone starts none
+     - ``resets``
+     - fails
+   * - enable 0x96 committed in mid-traffic: no output before the ``COMMIT`` write, then tracks 1, 2, 4 and 7 only
+     - ``resets``
+     - fails (tracks 0, 3, 5 and 6 run)
+   * - a ``retune_req`` after the enable: only the enabled tracks resume
+     - ``resets``
+     - passes, as 1.1 keeps the restart behaviour; it fails on a copy of 1.1 whose ck_data configuration request
+       is tied low
+
+The patched bench passes on the patched RTL and on its synthesized netlist (restart, resets, apb and crossings),
+and the release's bench still passes on the release's RTL. The unpatched four-state and latency harnesses fail on
+the 1.1 netlist (no ``det_valid``, and no trim output), and the patched ones pass on both revisions. On the 1.1
+layout ``make signoff`` runs the restart run from three seeds, ``resets``, ``crossings`` and ``apb`` on the final
+netlist.
+
+The four-state check counts ``det_valid`` beats over the whole run, so a track left disabled after its second
+``por_n`` would not be noticed there. The reset run's own checks cover that case.
+
 Not covered
 -----------
 

@@ -344,7 +344,15 @@ if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
 
-# No diode may be added, so an antenna miss stops the stage.
+# antennas
+# No diode may be added, so a long new wire that breaks the ratio gets jumpers to a higher layer instead, and the
+# stage stops if any miss is left.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -jumper_only
+  detailed_route {*}$route_args
+  incr rounds
+}
 if {[check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log]} {
   error "eco: antenna violations, see $::env(RUN_LOG_NAME_STEM)_antennas.log"
 }
