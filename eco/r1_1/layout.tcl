@@ -195,13 +195,16 @@ proc take_spare {kind near} {
 }
 
 # staging register of TRACK_ENABLE
-# Its flops held the inverted bit so as to reset to ones. They now take pwdata ahead of the inverter that
-# other staging registers share, and a spare inverter gives the read multiplexer the inverted bit it was built
-# for. The committed copy takes Q as before, and the scan chain keeps its path.
+# Its flops held the inverted bit so as to reset to ones. They now take pwdata from the net of the inverter that
+# other staging registers share, or, where that net is at the fanout limit, through a spare inverter from that
+# inverter's output, since every other copy of pwdata lies hundreds of microns away. Another spare inverter gives
+# the read multiplexer the inverted bit it was built for. The committed copy takes Q as before, and the scan
+# chain keeps its path.
 for {set bit 0} {$bit < 8} {incr bit} {
   set flop [cell "u_regs/track_enable_q\\\[$bit\\\]\$_DFF_PN1_"]
   set q_net [net_of $flop Q]
-  set inverter [driver_of [net_of $flop D]]
+  set d_net [net_of $flop D]
+  set inverter [driver_of $d_net]
   expect_master $inverter sg13g2_inv_*
   set read_pins {}
   foreach load [loads_of $q_net] {
@@ -216,7 +219,16 @@ for {set bit 0} {$bit < 8} {incr bit} {
     error "eco: track_enable_q\[$bit\] has [llength $read_pins] read loads"
   }
   set read_pin [lindex $read_pins 0]
-  connect [pin $flop D] [roomy_copy [net_of $inverter A] $flop]
+  set data [net_of $inverter A]
+  if {[sinks $data] < 8} {
+    connect [pin $flop D] $data
+  } else {
+    set spare [take_spare inv [list $flop $inverter]]
+    set restored [new_net "eco_r1_1_pwdata_$bit"]
+    connect [pin $spare A] $d_net
+    connect [pin $spare Y] $restored
+    connect [pin $flop D] $restored
+  }
   set spare [take_spare inv [list $flop [$read_pin getInst]]]
   set inverted [new_net "eco_r1_1_track_enable_n_$bit"]
   connect [pin $spare A] $q_net
@@ -344,15 +356,7 @@ if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
 
-# antennas
-# No diode may be added, so a long new wire that breaks the ratio gets jumpers to a higher layer instead, and the
-# stage stops if any miss is left.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -jumper_only
-  detailed_route {*}$route_args
-  incr rounds
-}
+# No diode may be added, so an antenna miss stops the stage.
 if {[check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log]} {
   error "eco: antenna violations, see $::env(RUN_LOG_NAME_STEM)_antennas.log"
 }

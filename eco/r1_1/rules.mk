@@ -78,7 +78,7 @@ views-1.1: $(R11_RESULTS)/8_r1_1.gds
 # the project's checks on the revision's layout, with the copy's bench and harnesses
 R11_CHECKS := build/checks/r1_1
 R11_FINAL_NETLIST := $(R11_CHECKS)/dtp_final.v
-R11_SPARES_IN_USE := 22
+R11_SPARES_IN_USE := 25
 R11_REPORT := REPORT_DB=8_r1_1.odb REPORT_SPEF=$(abspath $(R11_RESULTS))/8_r1_1_%.spef
 .PHONY: own-checks-1.1
 
