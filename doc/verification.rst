@@ -448,6 +448,10 @@ the 1.1 netlist (no ``det_valid``, and no trim output), and the patched ones pas
 layout ``make signoff`` runs the restart run from three seeds, ``resets``, ``crossings`` and ``apb`` on the final
 netlist.
 
+On the 1.1 layout the floorplan check also counts the spares still free and lists by name those in use. It fails
+when their number differs from the ECO's (``CHECK_SPARES_IN_USE``), and was seen to fail with 24 given for the 25
+in use.
+
 The four-state check counts ``det_valid`` beats over the whole run, so a track left disabled after its second
 ``por_n`` would not be noticed there. The reset run's own checks cover that case.
 

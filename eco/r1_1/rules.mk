@@ -75,7 +75,8 @@ eco-r1_1: $(R11_RESULTS)/8_r1_1.gds
 views-1.1: $(R11_RESULTS)/8_r1_1.gds
 	$(call write_views,$(R11_ORFS),$(R11_RESULTS),8_r1_1,$(VIEWS)/1.1)
 
-# the project's checks on the revision's layout, with the copy's bench and harnesses
+# the project's checks on the revision's layout, with the copy's bench and harnesses; the floorplan check reads
+# release 1.0's floorplan beside it
 R11_CHECKS := build/checks/r1_1
 R11_FINAL_NETLIST := $(R11_CHECKS)/dtp_final.v
 R11_SPARES_IN_USE := 25
@@ -97,8 +98,8 @@ own-checks-1.1: $(R11_FINAL_NETLIST) $(R11_SRC)/design.json
 	python3 $(R11_SRC)/tests/xcheck/xcheck.py --netlist $(R11_FINAL_NETLIST) --work $(R11_CHECKS)/xcheck || status=1; \
 	python3 $(R11_SRC)/tests/latency/latency_check.py --netlist $(R11_FINAL_NETLIST) --work $(R11_CHECKS)/latency \
 		--threads $(CHECK_THREADS) || status=1; \
-	$(R11_ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=8_r1_1.odb \
-		CHECK_SPARES_IN_USE=$(R11_SPARES_IN_USE) || status=1; \
+	$(ORFS) run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_r1_1 \
+		CHECK_DB=$(abspath $(R11_RESULTS))/8_r1_1.odb CHECK_SPARES_IN_USE=$(R11_SPARES_IN_USE) || status=1; \
 	$(MAKE) clock-report FLOW_WORK=$(R11_WORK) $(R11_REPORT) || status=1; \
 	$(MAKE) reset-report FLOW_WORK=$(R11_WORK) $(R11_REPORT) RESET_SUMMARY=build/reports/r1_1/reset_report.txt \
 		|| status=1; \
