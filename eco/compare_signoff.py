@@ -12,6 +12,7 @@ ROWS = [
     ("Hold, shift, slow / fast (ns)", ["hold_slack_shift_slow_1p08V_125C_ns", "hold_slack_shift_fast_1p32V_m40C_ns"]),
     ("Clock latency, slow; skew (ns)", ["clock_latency_ns", "clock_skew_ns"]),
     ("Router violations; DRC markers", ["router_violations", "drc_violations"]),
+    ("Crossings; timed endpoints", ["crossings", "timed_endpoints"]),
     ("IR drop (mV; %)", ["ir_drop_mv", "ir_drop_pct"]),
     ("Power on the workload (mW)", ["power_mw"]),
     ("Wire length (um); vias", ["wire_length_um", "vias"]),
@@ -27,7 +28,9 @@ def value(figures, name):
     number = figures[name]
     if isinstance(number, (int, float)) and float(number).is_integer():
         return f"{int(number):,}"
-    return f"{number:.3f}" if isinstance(number, float) else str(number)
+    if isinstance(number, float):
+        return f"{number:,.0f}" if abs(number) >= 1000 else f"{number:.3f}"
+    return str(number)
 
 
 def main():
@@ -49,7 +52,8 @@ def main():
     for label, names in ROWS:
         cells = [" / ".join(value(report["figures"], name) for name in names) for report in reports]
         rows.append((label, *cells))
-    for name in ("slack", "electrical", "drc", "lvs", "antenna", "equiv", "frozen", "ir", "power"):
+    for name in ("slack", "electrical", "drc", "lvs", "antenna", "equiv", "rtl", "gatesim", "frozen", "goals", "ir",
+                 "power"):
         rows.append((f"check {name}", *(status.get(name, "-") for status in checks)))
     rows.append(("Verdict", *(report["verdict"] for report in reports)))
     widths = [max(len(row[column]) for row in rows) for column in range(3)]

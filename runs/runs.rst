@@ -88,3 +88,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,020,500
+   * - :doc:`r09_r1_1_eco`
+     - 4e2c701
+     - revision 1.1, metal-only ECO on r08's layout, whole sign-off (record check without rows)
+     - +0.379
+     - 0
+     - +0.030 func, +0.079 shift
+     - 
+     - 0
+     - 1,020,500
