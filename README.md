@@ -12,7 +12,8 @@ mode.
 
 The routed block of run r08 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and the
 ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the servo
-side and register file in the north band with the APB pins, and the scan pins on the south edge.
+side and register file in the north band with the APB pins, and the scan pins on the south edge. Revision 1.1 has
+the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`.
 
 ## Targets and results
 
@@ -42,6 +43,29 @@ build, 28 checks passed, and every one of the project's checks passed). Figures 
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r08 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r08 |
 
+**Revision 1.1: not signed off yet.** Its trial run r09 passed every sign-off check but the record, which had
+no rows for it yet, and the release run of both revisions is to follow. A metal-only ECO on the release 1.0 layout: `ID` reads 0x44545032 and
+`TRACK_ENABLE` resets to 0, so software enables the tracks after `por_n` (`doc/interface.rst`). The RTL, model,
+bench and harness changes are patches in `eco/r1_1/`, applied to a copy in `build/r1_1/src`; the layout change is
+the stage `make eco-r1_1` on release 1.0's `7_eco.odb`, signed off by `signoff/dtp_r1_1.toml` with a `[frozen]`
+table against that database. Figures from run r09 (commit 4e2c701's ECO stage on r08's layout).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 25 spare cells taken into use, 235 free | r09 |
+| Base layers, placement, clock tree, pins, pin order, outline, TopMetal1, TopVia1 | unchanged | unchanged (frozen check); 215 nets rerouted on Metal1 to Metal5 | r09 |
+| Equivalence with the patched RTL | proved | proved, and the RTL comparison passed | r09 |
+| Setup, func, slow / fast | slack >= 0 | +0.379 / +1.761 ns | r09 |
+| Hold, func, slow / fast | slack >= 0 | +0.154 / +0.030 ns | r09 |
+| Setup, shift, slow | slack >= 0 | +19.726 ns | r09 |
+| Hold, shift, slow / fast | slack >= 0 | +0.260 / +0.079 ns | r09 |
+| Slew, capacitance, fanout | Liberty limits | met | r09 |
+| Static IR drop | 3% per rail | passed (0.133%) | r09 |
+| Power on the workload | | 68.0 mW | r09 |
+| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna | r09 |
+| Bench, gate-level simulation, mutants, coverage | as 1.0 | passed on the patched copy | r09 |
+| Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset, SRAM hold, floorplan with spares | r09 |
+
 ## State
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, `doc/integration.rst`), the review table
@@ -52,7 +76,14 @@ loop's working range, derived in the spec and covered by fixed-seed closed-loop 
 channels; the constraints of both modes; the flow to GDS with the SRAM column, pins, grid, eight scan chains with
 their port buffers, 260 spare cells and an ECO stage on the routed database (`make eco`), with wire estimates at
 sign-off's corners; the scan shift, four-state, latency, clock, reset and SRAM hold checks, each seen to fail on a
-bad input (`make negative-checks`, `doc/verification.rst`); the hand-off views (`make views`).
+bad input (`make negative-checks`, `doc/verification.rst`); the hand-off views (`make views`); the integration
+guide with release 1.0's figures from r08.
+
+For revision 1.1 these are in place: the patches (`eco/r1_1/`), the comparison of the two synthesized
+netlists (`make r1_1-cones`, `eco/cone_diff.py`: 24 registers change their reset value, `prdata` bits 0 and 1
+change only for a read of `ID`), the ECO stage with spares and its record (`runs/r09_r1_1_eco.rst`), the sign-off
+configuration `signoff/dtp_r1_1.toml`, the views of each revision (`make views`, `build/views/1.0` and
+`build/views/1.1`), the project's checks on each layout, and the documents of both revisions.
 
 Open:
 
@@ -62,10 +93,14 @@ Open:
 - two control mutants survive (the buffer write enable stuck at 1, and the request answer flag in `dtp_regs`); no
   input within the interface rules was found that shows either;
 - the clock report's slew part has never failed, since neither SDC sets a clock slew limit;
-- `doc/integration.rst` still gives r05's clock insertion delays and chain lengths, and names that run; r08's are in
-  its record.
+- the worst-path excerpts (`flow/path_excerpt.py`) read sign-off's reports, which keep five paths a group; in r08
+  the ck_servo excerpt at slow in func is therefore not that clock's worst path (9.004 ns shown, 5.540 ns in
+  sign-off's endpoint table), and the record says so;
+- the four-state check counts `det_valid` beats over the whole run, so a track left disabled after its second
+  `por_n` would pass it (the reset run covers that case).
 
-The RTL is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze). The block is signed off as release 1.0 (r08).
+The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
+the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08); revision 1.1 is not signed off yet.
 
 ## Use
 
@@ -78,12 +113,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the generated sources, runs `signoff run signoff/dtp.toml --only lock,design,bench,coverage,mutants`,
-runs the flow through global placement with the constraint, macro, supply, floorplan and scan checks, and runs
-`signoff run --early` on the placed database.
+applies the revision 1.1 patches and runs `signoff run signoff/dtp_r1_1.toml --only lock,design,bench`, runs the
+flow through global placement with the constraint, macro, supply, floorplan and scan checks, and runs
+`signoff run --early` on the placed database. It needs `patch`, which `.ci/run` installs if it is missing.
 
-Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`; `make views` for the hand-off views
-(GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the
-routed block and the project's checks on it, after the ECO stage (`make eco`); `make scan-check`, `x-check`,
+Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`; `make eco` for release 1.0's ECO stage
+on the routed database; `make r1_1-src`, `r1_1-synth`, `r1_1-cones` and `eco-r1_1` for revision 1.1's patched
+copy, its synthesis, the comparison of the two netlists and the metal-only ECO on release 1.0's layout; `make
+views` for the hand-off views of both revisions (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both
+modes); `make signoff` for the whole sign-off of both revisions, side by side (`signoff-1.0`, `signoff-1.1`), each
+followed by the project's checks on its layout (`own-checks`, `own-checks-1.1`); `make scan-check`, `x-check`,
 `latency-check`, `bench-netlist`, `reset-report`, `clock-report`, `sram-hold`; `make negative-checks`, which runs
-each of those checks on a bad input; and
-`make timing-3_place` for the slow corner timing of a stage. Builds go to `build/`.
+each of those checks on a bad input; and `make timing-3_place` for the slow corner timing of a stage. Builds go to
+`build/`.
