@@ -249,8 +249,25 @@ are given in :doc:`spec` (Floorplan, Spare cells).
 Revision 1.1
 ------------
 
-The figures of revision 1.1 (clock insertion delays, scan chain lengths, IR drop and the rest of this document)
-come from the record of its ECO run.
+Revision 1.1 keeps every cell, pin, supply strap and clock tree of release 1.0 and changes only wires on Metal1 to
+Metal5 (``runs/r09_r1_1_eco.rst``), so the pin table, supply straps and scan chains above hold for it unchanged.
+Its clock figures, from ``make clock-report`` on the layout of run r09, differ from r08's by at most 3 ps, since
+the rerouted wires change the coupling of some clock nets:
+
+========  ======  ===========  ===========  ========  ============
+Domain    Corner  Earliest ns  Latest ns    Skew ns   Leaf pins
+========  ======  ===========  ===========  ========  ============
+ck_data   slow    2.033        2.504        0.472     3,842
+ck_data   fast    0.898        1.128        0.230     3,842
+ck_servo  slow    2.053        2.444        0.390     1,705
+ck_servo  fast    0.887        1.080        0.193     1,705
+pclk      slow    2.031        2.422        0.391     1,049
+pclk      fast    0.883        1.052        0.169     1,049
+========  ======  ===========  ===========  ========  ============
+
+The scan check traced the same eight chains on the r09 netlist (637 to 1,705 flip-flops, 6,580 in all), and
+sign-off gave 0.133% (1.6 mV) of static drop on the workload, as in 1.0. After ``por_n`` software must write
+``TRACK_ENABLE`` and commit before any track runs (Software after reset).
 
 Hand-off views
 --------------
