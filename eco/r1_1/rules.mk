@@ -44,7 +44,7 @@ r1_1-synth: $(R11_RESULTS)/1_2_yosys.v
 
 # which registers and cones the patches change, from the two synthesized netlists
 R11_CONES := $(R11)/cone_diff.txt
-$(R11_CONES): $(RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys.v eco/cone_diff.py
+$(R11_CONES): $(RESULTS)/1_synth.odb $(R11_RESULTS)/1_2_yosys.v eco/cone_diff.py
 	python3 eco/cone_diff.py $(RESULTS)/1_2_yosys.v $(R11_RESULTS)/1_2_yosys.v > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
