@@ -452,6 +452,11 @@ On the 1.1 layout the floorplan check also counts the spares still free and list
 when their number differs from the ECO's (``CHECK_SPARES_IN_USE``), and was seen to fail with 24 given for the 25
 in use.
 
+The ECO stage compares every cell's master, place and orientation with release 1.0's before it routes, and stops
+if any differs. With one spare buffer moved by one site in a copy of the stage, it stopped with ``eco: cell
+spare_buf_0 differs from release 1.0``. It also stops on an antenna miss, since no diode may be added, which an
+earlier version of the stage met (``runs/r09_r1_1_eco.rst``). Sign-off's frozen check judges the same independently.
+
 The four-state check counts ``det_valid`` beats over the whole run, so a track left disabled after its second
 ``por_n`` would not be noticed there. The reset run's own checks cover that case.
 
