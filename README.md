@@ -44,7 +44,9 @@ build, 28 checks passed, and every one of the project's checks passed). Figures 
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r08 |
 
 **Revision 1.1: not signed off yet.** Its trial run r09 passed every sign-off check but the record, which had
-no rows for it yet, and the release run of both revisions is to follow. A metal-only ECO on the release 1.0 layout: `ID` reads 0x44545032 and
+no rows for it yet. The release run r10 (`make signoff` of both revisions from a clean checkout of commit 1a34f46)
+was still running at this commit; a first start at commit 4e2c701 stopped its 1.1 part at a missing make rule,
+while its 1.0 part gave r08's ECO figures and DEF again. A metal-only ECO on the release 1.0 layout: `ID` reads 0x44545032 and
 `TRACK_ENABLE` resets to 0, so software enables the tracks after `por_n` (`doc/interface.rst`). The RTL, model,
 bench and harness changes are patches in `eco/r1_1/`, applied to a copy in `build/r1_1/src`; the layout change is
 the stage `make eco-r1_1` on release 1.0's `7_eco.odb`, signed off by `signoff/dtp_r1_1.toml` with a `[frozen]`
