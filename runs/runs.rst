@@ -97,3 +97,12 @@ otherwise; ``shift`` slacks are in the records.
      - 
      - 0
      - 1,020,500
+   * - :doc:`r10_release`
+     - 1a34f46
+     - release of both revisions: make signoff from a clean checkout, SIGNOFF PASS for dtp and dtp_r1_1
+     - +0.378 (1.0), +0.379 (1.1)
+     - 0
+     - +0.030 func, +0.078 / +0.079 shift
+     - 0 (global route)
+     - 0
+     - 1,020,500

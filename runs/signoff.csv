@@ -16,3 +16,20 @@ dtp,setup_slack_ns,0.378391
 dtp,synth_cells,57101
 dtp,timed_endpoints,40381
 dtp,wire_length_um,2.547e+06
+dtp_r1_1,bench_cycles,5989
+dtp_r1_1,bench_samples_per_cycle,8
+dtp_r1_1,bench_steady_from_ns,14764
+dtp_r1_1,bench_steady_to_ns,32169
+dtp_r1_1,cell_area_um2,1.02051e+06
+dtp_r1_1,core_area_um2,2.54304e+06
+dtp_r1_1,die_area_um2,2.59296e+06
+dtp_r1_1,excepted_endpoints,1420
+dtp_r1_1,exceptions,12
+dtp_r1_1,hold_slack_ns,0.030163
+dtp_r1_1,max_delays_ns,52.142
+dtp_r1_1,period_ns,7.142
+dtp_r1_1,power_mw,68.0101
+dtp_r1_1,setup_slack_ns,0.378598
+dtp_r1_1,synth_cells,57130
+dtp_r1_1,timed_endpoints,40381
+dtp_r1_1,wire_length_um,2.55783e+06

@@ -43,30 +43,30 @@ build, 28 checks passed, and every one of the project's checks passed). Figures 
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r08 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r08 |
 
-**Revision 1.1: not signed off yet.** Its trial run r09 passed every sign-off check but the record, which had
-no rows for it yet. The release run r10 (`make signoff` of both revisions from a clean checkout of commit 1a34f46)
-was still running at this commit; a first start at commit 4e2c701 stopped its 1.1 part at a missing make rule,
-while its 1.0 part gave r08's ECO figures and DEF again. A metal-only ECO on the release 1.0 layout: `ID` reads 0x44545032 and
+**Revision 1.1: run r10 on commit 1a34f46, SIGNOFF PASS** for `dtp_r1_1` (29 checks passed) beside SIGNOFF PASS
+for `dtp` (28), from one `make signoff` of both revisions from a clean checkout with an empty build, with every one
+of the project's checks passing on both layouts. A metal-only ECO on the release 1.0 layout: `ID` reads 0x44545032 and
 `TRACK_ENABLE` resets to 0, so software enables the tracks after `por_n` (`doc/interface.rst`). The RTL, model,
 bench and harness changes are patches in `eco/r1_1/`, applied to a copy in `build/r1_1/src`; the layout change is
 the stage `make eco-r1_1` on release 1.0's `7_eco.odb`, signed off by `signoff/dtp_r1_1.toml` with a `[frozen]`
-table against that database. Figures from run r09 (commit 4e2c701's ECO stage on r08's layout).
+table against that database. Figures from r10; the trial run r09 on r08's layout gave the same layout byte for byte.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 25 spare cells taken into use, 235 free | r09 |
-| Base layers, placement, clock tree, pins, pin order, outline, TopMetal1, TopVia1 | unchanged | unchanged (frozen check); 215 nets rerouted on Metal1 to Metal5 | r09 |
-| Equivalence with the patched RTL | proved | proved, and the RTL comparison passed | r09 |
-| Setup, func, slow / fast | slack >= 0 | +0.379 / +1.761 ns | r09 |
-| Hold, func, slow / fast | slack >= 0 | +0.154 / +0.030 ns | r09 |
-| Setup, shift, slow | slack >= 0 | +19.726 ns | r09 |
-| Hold, shift, slow / fast | slack >= 0 | +0.260 / +0.079 ns | r09 |
-| Slew, capacitance, fanout | Liberty limits | met | r09 |
-| Static IR drop | 3% per rail | passed (0.133%) | r09 |
-| Power on the workload | | 68.0 mW | r09 |
-| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna | r09 |
-| Bench, gate-level simulation, mutants, coverage | as 1.0 | passed on the patched copy | r09 |
-| Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset, SRAM hold, floorplan with spares | r09 |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0; 25 spare cells taken into use, 235 free | r10 |
+| Base layers, placement, clock tree, pins, pin order, outline, TopMetal1, TopVia1 | unchanged | unchanged (frozen check); 215 nets rerouted on Metal1 to Metal5 | r10 |
+| Equivalence with the patched RTL | proved | proved, and the RTL comparison passed | r10 |
+| Setup, func, slow / fast | slack >= 0 | +0.379 / +1.761 ns | r10 |
+| Hold, func, slow / fast | slack >= 0 | +0.154 / +0.030 ns | r10 |
+| Setup, shift, slow | slack >= 0 | +19.726 ns | r10 |
+| Hold, shift, slow / fast | slack >= 0 | +0.260 / +0.079 ns | r10 |
+| Slew, capacitance, fanout | Liberty limits | met | r10 |
+| Static IR drop | 3% per rail | passed (0.133%) | r10 |
+| Power on the workload | | 68.0 mW | r10 |
+| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna | r10 |
+| Bench, gate-level simulation, mutants, coverage | as 1.0 | passed on the patched copy | r10 |
+| Insertion delay and skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.504 / 0.472, ck_servo 2.444 / 0.390, pclk 2.422 / 0.391 ns | r10, clock report |
+| Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset (6,570 of 6,600 timed, none failing), SRAM hold +0.154 / +0.030 ns, floorplan with spares | r10 |
 
 ## State
 
@@ -81,9 +81,10 @@ sign-off's corners; the scan shift, four-state, latency, clock, reset and SRAM h
 bad input (`make negative-checks`, `doc/verification.rst`); the hand-off views (`make views`); the integration
 guide with release 1.0's figures from r08.
 
-For revision 1.1 these are in place: the patches (`eco/r1_1/`), the comparison of the two synthesized
+Closed for revision 1.1: the patches (`eco/r1_1/`), the comparison of the two synthesized
 netlists (`make r1_1-cones`, `eco/cone_diff.py`: 24 registers change their reset value, `prdata` bits 0 and 1
-change only for a read of `ID`), the ECO stage with spares and its record (`runs/r09_r1_1_eco.rst`), the sign-off
+change only for a read of `ID`), the ECO stage with spares and its records (`runs/r09_r1_1_eco.rst`, `runs/r10_release.rst`, with worst-path
+excerpts of both layouts), the sign-off
 configuration `signoff/dtp_r1_1.toml`, the views of each revision (`make views`, `build/views/1.0` and
 `build/views/1.1`), the project's checks on each layout, and the documents of both revisions.
 
@@ -102,7 +103,7 @@ Open:
   `por_n` would pass it (the reset run covers that case).
 
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
-the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08); revision 1.1 is not signed off yet.
+the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10) and as revision 1.1 (r10).
 
 ## Use
 
