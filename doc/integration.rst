@@ -251,7 +251,7 @@ Revision 1.1
 
 Revision 1.1 keeps every cell, pin, supply strap and clock tree of release 1.0 and changes only wires on Metal1 to
 Metal5 (``runs/r09_r1_1_eco.rst``), so the pin table, supply straps and scan chains above hold for it unchanged.
-Its clock figures, from ``make clock-report`` on the layout of run r09, differ from r08's by at most 3 ps, since
+Its clock figures, from ``make clock-report`` on the layout of run r09 (which r10 rebuilt byte for byte), differ from r08's by at most 3 ps, since
 the rerouted wires change the coupling of some clock nets:
 
 ========  ======  ===========  ===========  ========  ============
