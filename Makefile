@@ -32,8 +32,7 @@ CTS_INPUTS := flow/parasitics.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/
 define stamp
 $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; sha256sum $(2) > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
@@ -132,7 +131,12 @@ ci-early: $(RESULTS)/3_3_place_gp.odb
 ci-1.1: r1_1-src
 	signoff run signoff/dtp_r1_1.toml --only lock,design,bench --out build/signoff/ci_r1_1 -j 8
 
-ci: ci-function ci-1.1 ci-place ci-early
+# the two placements side by side
+.PHONY: ci-1.0-layout
+ci-1.0-layout: ci-place ci-early
+
+ci: ci-function ci-1.1
+	$(MAKE) -j2 ci-1.0-layout ci-1.2
 
 # project checks that sign-off does not make
 .PHONY: scan-check x-check latency-check negative-checks
@@ -193,8 +197,8 @@ $(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.odb
 # hand-off views of each revision, in a folder each: GDS, LEF, Liberty for each corner, netlist, SPEF and the
 # SDC of both modes
 VIEWS := build/views
-.PHONY: views views-1.0 views-1.1
-views: views-1.0 views-1.1
+.PHONY: views views-1.0 views-1.1 views-1.2
+views: views-1.0 views-1.1 views-1.2
 
 # $(1) flow command, $(2) results, $(3) database stem, $(4) folder
 define write_views
@@ -240,18 +244,27 @@ own-checks: $(FINAL_NETLIST)
 	$(MAKE) sram-hold REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
 	exit $$status
 
-# --record appends the figures to runs/signoff.csv. Both revisions are signed off side by side.
+# --record appends the figures to runs/signoff.csv. The three layouts are built and signed off side by side:
+# release 1.0's flow on eight threads, then the 1.1 ECO on its database, beside revision 1.2's flow on seven.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff-1.0 signoff-1.1
 signoff:
-	$(MAKE) -k -j2 signoff-1.0 signoff-1.1
+	$(MAKE) -k -j3 signoff-1.0 signoff-1.1 signoff-1.2
 
 signoff-1.0: $(RESULTS)/7_eco.gds views-1.0
 	status=0; \
+	$(MAKE) def-check DEF_CHECK=7_eco.def || status=1; \
 	signoff run signoff/dtp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) worst-paths-1.0 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Releases 1.0 and 1.1 are rebuilt byte for byte: their final DEF must equal the release run's (r10).
+DEF_SUMS ?= runs/r10_def.sha256
+.PHONY: def-check
+def-check:
+	grep -F '/$(DEF_CHECK)' $(DEF_SUMS) | sha256sum --check --strict -
 
 # func only: in shift the SRAMs are disabled and their inputs untimed
 sram-hold:
@@ -263,7 +276,39 @@ sram-hold:
 	done; \
 	exit $$status
 
+# Worst path of every path group, setup at slow and hold at fast in both modes, on sign-off's extraction. Sign-off's
+# own reports keep five paths a group. $(1) flow command, $(2) logs, $(3) results, $(4) database stem,
+# $(5) sign-off folder, $(6) summary
+SIGNOFF_DIR ?= build/signoff
+WORST_PATHS_STEM ?= worst_paths
+WORST_PATHS_REPORTS ?= build/reports
+define worst_paths
+	@rm -f $(2)/$(WORST_PATHS_STEM)_*.log
+	@status=0; \
+	for mode in func shift; do for parasitics in slow_1p08V_125C fast_1p32V_m40C; do \
+		corner=$${parasitics%%_*}; \
+		$(1) run RUN_SCRIPT=flow/worst_paths.tcl RUN_LOG_NAME_STEM=$(WORST_PATHS_STEM)_$${mode}_$$corner \
+			REPORT_DB=$(abspath $(3))/$(4).odb REPORT_SDC=constraints/dtp_$$mode.sdc REPORT_CORNER=$$corner \
+			REPORT_SPEF=$(abspath $(5))/parasitics/$$parasitics.spef || status=1; \
+	done; done; \
+	python3 flow/worst_paths.py --logs $(2) --stem $(WORST_PATHS_STEM) --output $(6) || status=1; \
+	exit $$status
+endef
+
+.PHONY: worst-paths worst-paths-1.0 worst-paths-1.1 worst-paths-1.2
+worst-paths: worst-paths-1.0 worst-paths-1.1 worst-paths-1.2
+
+worst-paths-1.0:
+	$(call worst_paths,$(ORFS),$(LOGS),$(RESULTS),7_eco,$(SIGNOFF_DIR)/dtp,$(WORST_PATHS_REPORTS)/r1_0/worst_paths.txt)
+
+worst-paths-1.1:
+	$(call worst_paths,$(R11_ORFS),$(R11_LOGS),$(R11_RESULTS),8_r1_1,$(SIGNOFF_DIR)/dtp_r1_1,$(WORST_PATHS_REPORTS)/r1_1/worst_paths.txt)
+
+worst-paths-1.2:
+	$(call worst_paths,$(R12_ORFS),$(R12_LOGS),$(R12_RESULTS),7_eco,$(SIGNOFF_DIR)/dtp_r1_2,$(WORST_PATHS_REPORTS)/r1_2/worst_paths.txt)
+
 include eco/r1_1/rules.mk
+include flow/r1_2/rules.mk
 
 # each of the project's checks on a bad input, by hand (about 50 minutes)
 negative-checks:

@@ -90,7 +90,7 @@ capacitance and fanout are the electrical check, with no miss in either)::
     IR drop (mV; %)                       1.597 / 0.133        1.598 / 0.133
     Power on the workload (mW)            68.002               68.010
     Wire length (um); vias                2,547,000 / 421,916  2,557,829 / 422,150
-    Placed cells; logic cells             66,219 / 54,409      66,219 / 54,437
+    Placed cells; logic cells (synthesis) 66,219 / 54,409      66,219 / 54,437
     Cells added, removed, resized, moved  - / - / - / -        0 / 0 / 0 / 0
     Nets rerouted                         -                    215
     check slack                           pass                 pass
@@ -114,8 +114,12 @@ moved, 215 nets rerouted (the router also moved wires of neighbouring nets on Me
 the patched RTL's synthesis, the RTL comparison, gate-level simulation with the patched bench, DRC (0 markers),
 LVS and every timing check passed. The verdict was FAIL for one item: this run had no ``--record``, and
 ``runs/signoff.csv`` had no row for ``dtp_r1_1`` yet, so the record check could not compare. The release run
-records the rows. Logic cells read 28 more than in 1.0 with the same placed cells; the 25 spares now in use are
-some of them, and the other three were not traced.
+records the rows. Logic cells are sign-off's count of the synthesized netlist (buffers, ties and SRAMs aside), not
+of the layout, so the 28 more in 1.1 come from the synthesis of the patched RTL and none from the spares: the
+shadow register of ``u_cfg_data`` lost its 16 D and Q inverters with its reset value of 0, and ``u_regs`` has 44
+more gates (the new ``ID`` and the reset values of ``TRACK_ENABLE`` and its committed copy). Counted with the same
+rule in Yosys, both netlists give 54,409 and 54,437. The two layouts hold the same 66,219 placed cells, and the
+ECO's 25 spares in use had no output net in 1.0.
 
 The routed picture of 1.1 does not differ visibly from release 1.0's at the README's size. The changed wires
 alone, in red, are in ``doc/images/dtp_r1_1_changes.png``.

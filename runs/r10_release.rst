@@ -38,7 +38,7 @@ figures (17 rows for ``dtp_r1_1`` were added to ``runs/signoff.csv``; those of `
     IR drop (mV; %)                       1.597 / 0.133        1.598 / 0.133
     Power on the workload (mW)            68.002               68.010
     Wire length (um); vias                2,547,000 / 421,916  2,557,829 / 422,150
-    Placed cells; logic cells             66,219 / 54,409      66,219 / 54,437
+    Placed cells; logic cells (synthesis) 66,219 / 54,409      66,219 / 54,437
     Cells added, removed, resized, moved  - / - / - / -        0 / 0 / 0 / 0
     Nets rerouted                         -                    215
     check slack                           pass                 pass

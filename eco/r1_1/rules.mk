@@ -34,8 +34,7 @@ r1_1-src: $(R11_SRC)/design.json
 
 # the patched RTL, synthesized as release 1.0 was, again only when its content changes
 $(STAMPS)/r1_1_rtl.sha256: $(R11_SRC)/design.json FORCE
-	@sha256sum $(R11_RTL) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(R11_RTL) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(R11_RESULTS)/1_2_yosys.v: $(STAMPS)/r1_1_rtl.sha256 $(STAMPS)/synth.sha256
 	$(R11_ORFS) do-yosys-canonicalize do-yosys
@@ -108,6 +107,8 @@ own-checks-1.1: $(R11_FINAL_NETLIST) $(R11_SRC)/design.json
 
 signoff-1.1: $(R11_RESULTS)/8_r1_1.gds views-1.1
 	status=0; \
+	$(MAKE) def-check DEF_CHECK=8_r1_1.def || status=1; \
 	signoff run signoff/dtp_r1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) worst-paths-1.1 || status=1; \
 	$(MAKE) own-checks-1.1 || status=1; \
 	exit $$status

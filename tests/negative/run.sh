@@ -8,7 +8,7 @@ logs=${NEGATIVE_LOGS:-$root/build/flow/logs/ihp-sg13g2/dtp/base}
 chains=${NEGATIVE_CHAINS:-$root/build/flow/reports/ihp-sg13g2/dtp/base/scan_chains.txt}
 threads=${NEGATIVE_THREADS:-3}
 cases=(scan_swap xcheck_reset latency_one_stage latency_two_stages clock_skew reset_max_delay reset_input_delay
-  sram_clock floorplan_sram ci_sdc_object ci_input_delay)
+  sram_clock floorplan_sram ci_sdc_object ci_input_delay def_changed)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -20,7 +20,7 @@ tree() {
   local dir=$work/$1
   rm -rf "$dir"
   mkdir -p "$dir"
-  for name in Makefile flow tests rtl model design.json constraints; do
+  for name in Makefile flow tests rtl model design.json constraints eco runs; do
     ln -s "$root/$name" "$dir/$name"
   done
   if [ "${2:-}" = constraints ]; then
@@ -146,6 +146,14 @@ build_and_run() {
       cp "$results/2_floorplan.odb" "$results/3_3_place_gp.odb" "$work/$case/$base/"
       cp "$logs/1_synth.log" "$work/$case/$case_logs/"
       run_make -o "$base/3_3_place_gp.odb" ci-place NUM_CORES="$threads"
+      ;;
+    def_changed)
+      tree "$case"
+      mkdir -p "$work/$case/$base"
+      sed -E '0,/^( *- .* PLACED \( )([0-9]+)/s//\1\21/' "$results/7_eco.def" > "$work/$case/$base/7_eco.def"
+      test "$(diff "$results/7_eco.def" "$work/$case/$base/7_eco.def" | grep -c '^>')" -eq 1 || return 1
+      expect='7_eco.def: FAILED'
+      run_make def-check DEF_CHECK=7_eco.def
       ;;
     *)
       echo "negative: no case $case" >> "$work/$case.log"
