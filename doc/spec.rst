@@ -534,6 +534,54 @@ touched nets are rerouted incrementally and the block is signed off again.
 gate or tie cell lacks dont_touch, a flip-flop has it, or an input of a spare is not driven by a tie cell. The CI
 constraint check accepts unclocked registers only at the tied clock pins of spare flip-flops.
 
+Revision 1.2 floorplan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1.2 is the same netlist as 1.1 in a die of at most 2,200,000 um2, 85% of release 1.0's. The arrangement
+above is kept, and only the sizes change. The core is the largest one of whole 0.48 um sites and 3.78 um rows whose
+die, with the margins of 16 sites and two rows, is 1.5 times as tall as wide to the nearest row and within the
+limit. That is 2,490 sites by 476 rows (1195.20 by 1799.28 um) and a die of 1210.56 by 1814.40 um (2,196,440 um2,
+height 1.499 times the width). The synthesized cells with scan flip-flops (867,163 um2) and the SRAMs (460,164 um2)
+fill 61.7% of the core at the floorplan.
+
+The region sizes are set from the cell area of each region, counted in the synthesized hierarchy on the floorplan
+database by ``flow/r1_2/region_areas.tcl``. The input strip holds the 72 ADC input registers. A pair's channel
+holds the SRAM-side cells of its two tracks, which are the 25 write and read registers of each SRAM, its select
+gates and its tie cells. A track's band holds the rest of its ``dtp_track``, and the north band holds the servo
+channels, model, mailbox, ``dtp_regs``, the configuration and status crossings and ``dtp_ctrl``. Release 1.0's
+routed cells come to 1.166 times its synthesized count, from clock trees, repair and hold buffers, spares and
+antenna cells, and the same factor gives each region's area after layout. The free area of a region is its rows
+outside the SRAMs, their 2 um halos and the closed gaps.
+
+==========  ==================  ================  ==============  =========  ===============
+Region      Synthesized (um2)   After layout      Free (um2)      Density    Release 1.0
+==========  ==================  ================  ==============  =========  ===============
+strip       4,572               5,332             51,823          0.10       0.10
+channel     5,291 each          6,170 each        22,224 each     0.28       0.19
+track       70,629 to 70,805    82,363 to 82,569  121,891 to      0.66 to    0.53 to 0.55
+                                                  124,660         0.68
+north band  284,253             331,478           531,501         0.62       0.51
+total       875,279             1,020,696         1,663,959       0.61       0.50
+==========  ==================  ================  ==============  =========  ===============
+
+The synthesized total is that of the floorplan database, which holds one tie cell for each tied pin (8,194 um2
+more than the die script's count). The last column applies the same counts to release 1.0's regions.
+
+The die leaves 1,335 um of column height and north band together after the eight SRAMs and gaps. The gap between the
+backs of two pairs holds no cells, so it is only as wide as the two halos need (4 um, 6.67 um on the row grid). A
+channel of 56 um (59.59 um on the row grid) holds its registers at a quarter of its area and leaves the rest of its
+half-density cap for the hold buffers that the shorter ADC-to-SRAM paths will need. The column is then 1,354.13 um
+tall, and the north band of 445.15 um holds the ck_servo and pclk logic at 0.62, release 1.0's placement density,
+so the servo side keeps its place. The track bands, 733 um wide east of the column, come out at 0.66 to 0.68. A wider
+channel would move the track bands and the north band towards about 0.65 each, at the cost of the north band, whose
+logic is the larger share of the clock trees and of the APB and positioner wires. Placement density is 0.66, chosen
+against 0.62 at global route (``runs/r11_r1_2_place.rst``).
+
+Revision 1.2's floorplan check (``flow/r1_2/check_floorplan.tcl``) gives the outline in sites and rows, the ratio,
+the die area, the utilization at floorplan (0.59 to 0.65) and the placed density of each region, which must stay
+under 0.75 in a band, 0.55 in a channel and 0.40 in the strip. The 260 spare cells are placed by the release's
+script over the new bands.
+
 Test
 ----
 

@@ -396,6 +396,9 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - The functional SDC without the input delay of ``por_n`` and ``retune_req`` (``ci_input_delay``)
      - ``Warning: There are 2 input ports missing set_input_delay.`` (``por_n``, ``retune_req``), then
        ``ci: check_setup``
+   * - ``make def-check``
+     - Release 1.0's ``7_eco.def`` with one placement coordinate changed by one digit (``def_changed``)
+     - ``build/flow/results/ihp-sg13g2/dtp/base/7_eco.def: FAILED``
 
 Every case fails as expected. The one-stage case first passed, since the design has one cycle of margin on the
 data side (5 of 6) and in the trim loop (7 of 8) and the latency check compared its counts only with the limits.
@@ -459,6 +462,35 @@ earlier version of the stage met (``runs/r09_r1_1_eco.rst``). Sign-off's frozen 
 
 The four-state check counts ``det_valid`` beats over the whole run, so a track left disabled after its second
 ``por_n`` would not be noticed there. The reset run's own checks cover that case.
+
+Revision 1.2
+------------
+
+Revision 1.2 has revision 1.1's function, sources and synthesis, laid out again in a smaller outline, so the bench,
+model and harnesses are 1.1's patched copies and no test changed. ``signoff/dtp_r1_2.toml`` runs the bench,
+coverage, mutants and gate-level simulation on that copy and proves equivalence against 1.1's synthesis. On the 1.2
+layout ``make signoff`` runs the same project checks as on 1.1: the restart run from three seeds, ``resets``,
+``crossings`` and ``apb`` on the final netlist, the scan shift, four-state, latency, clock, reset and SRAM hold
+checks, and revision 1.2's own floorplan check.
+
+That floorplan check (``flow/r1_2/check_floorplan.tcl``) gives the outline in sites and rows, the height-to-width
+ratio, the die area against its limit, the utilization at floorplan, the channel and gap against the configuration's
+settings after rounding, and the placed density of each region (strip, channels, track bands, north band) against
+its bound. It keeps the release's pin, layer, supply, scan chain and spare cell items. It was seen to fail with
+``R12_CHANNEL_UM`` of 60 (``miss: channel above track 0 is 59.59 um, not 63.37`` and the same for the other three
+channels) and with a band bound of 0.3 (``miss: north density 0.585 above 0.30`` and eight track bands), both on the
+placed database of run r11. Release 1.0's check fails on the same database with the utilization, channel and gap
+misses, which is why the revision has its own.
+
+``make signoff`` compares release 1.0's ``7_eco.def`` and revision 1.1's ``8_r1_1.def`` with the sha256 sums of run
+r10 in ``runs/r10_def.sha256`` (``make def-check``), since both must be rebuilt byte for byte beside revision 1.2.
+The check is the ``def_changed`` case of the table above.
+
+``make worst-paths-1.0`` (and ``-1.1``, ``-1.2``) reports the worst path of every path group, setup at slow and
+hold at fast in both modes, from sign-off's extraction of the final layout, since sign-off's own reports keep five
+paths a group. On r10's release 1.0 layout each mode's worst slack equalled sign-off's within 1 ps. The report
+stops on a missing database, SDC or SPEF and on a SPEF that leaves a loaded net unannotated (seen with the last
+200 nets cut from a copy of the slow SPEF), and its summary stops on a missing or unfinished log.
 
 Not covered
 -----------
