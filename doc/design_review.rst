@@ -3,7 +3,8 @@ Data timing predictor: design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it with its state.
-Bench runs are named as in :doc:`verification`. Findings S1 to S4 come from a second review of the plan.
+Bench runs are named as in :doc:`verification`. Findings S1 to S4 come from a second review of the plan, and R13 to R16
+from the review of revision 1.2's smaller outline.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +122,34 @@ Bench runs are named as in :doc:`verification`. Findings S1 to S4 come from a se
        cycle after the load, from a pending flip-flop that ``retune_req`` clears.
      - bench ``resets``: ``retune_req`` in 32 cycles around a status transfer. Passes (r03). The metastable
        case itself is not simulated.
+   * - R13
+     - At a first proposed die of 2,100,000 um2 the column of release 1.0 leaves a north band of 301 um, which the
+       ck_servo and pclk logic (about 40% of the flip-flops) would fill to 74 to 95% of its rows.
+     - high
+     - The die limit is 2,200,000 um2. Each region's cell area is counted from the synthesized hierarchy, and the
+       channels, gaps and north band are sized from it (:doc:`spec`, Revision 1.2 floorplan). The north band is
+       445 um tall and expected at a density of 0.62, so the servo side keeps its place.
+     - ``flow/r1_2/region_areas.tcl`` on the floorplan database; the placed density of each region in revision
+       1.2's floorplan check, 0.59 in the north band and 0.51 to 0.62 in the track bands after placement (r11).
+   * - R14
+     - Counting the channels and the input strip as free rows understates the density of the rows east and north
+       of the column.
+     - medium
+     - Revision 1.2 has its own placement density and configuration (``flow/r1_2/config.mk``), and every idea is
+       judged at global placement and global route before detailed routing.
+     - r11: densities 0.66 and 0.62 side by side, no overflow at global route in either, setup -0.134 ns at 0.66
+       against -0.226 ns at 0.62 in the flow's estimate with 0.05 ns margin. Density 0.66 chosen.
+   * - R15
+     - An edit to a release 1.0 flow file rebuilds 1.0 and the 1.1 ECO, and a changed number can move every SRAM
+       of release 1.0 without any check noticing, since 1.1's frozen check compares with the rebuilt database.
+     - high
+     - Release 1.0's flow files stay unchanged, and revision 1.2 has its own configuration, outline and column
+       scripts. ``make signoff`` compares the final DEF of 1.0 and 1.1 with the sha256 sums of run r10.
+     - ``make def-check``, seen to fail on a DEF with one coordinate changed (``def_changed``). The diff of release
+       1.0's flow files against 1a34f46 is empty.
+   * - R16
+     - A core of 1759.68 um is 465.52 rows, and rounding up to whole rows put the die over the limit then proposed.
+     - low
+     - The core is a whole number of rows and sites, chosen so that the die stays within the limit after rounding.
+     - The die script and revision 1.2's floorplan check: 2,490 sites by 476 rows, die 2,196,440 um2, ratio 1.499
+       (r11); sign-off's goal ``die_area_um2``.

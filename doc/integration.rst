@@ -269,6 +269,46 @@ The scan check traced the same eight chains on the r09 netlist (637 to 1,705 fli
 sign-off gave 0.133% (1.6 mV) of static drop on the workload, as in 1.0. After ``por_n`` software must write
 ``TRACK_ENABLE`` and commit before any track runs (Software after reset).
 
+Revision 1.2
+------------
+
+Revision 1.2 is the block of revision 1.1 laid out again in a smaller outline, for a new footprint. Its function,
+ports, register map, clocks, resets, test modes, scan chains and SRAM ties are those of revision 1.1, so every rule
+above holds for it except the outline, the pin and strap positions and the figures measured on its layout, which
+are given here. Software after ``por_n`` is as for 1.1.
+
+================  ========================================================================================
+Item              Value
+================  ========================================================================================
+Die               1210.56 by 1814.40 um (2.196 mm2), origin at the lower left corner
+Core              1195.20 by 1799.28 um (2,490 sites by 476 rows), 7.68 um in from the west and east die
+                  edges and 7.56 um from the south and north edges
+SRAM column       x 48.00 to 467.95 um, from the core's south edge to y 1361.69 um; channels 59.59 um,
+                  gaps 6.67 um
+================  ========================================================================================
+
+The pins follow the rules of the pin table above, on the same layers and in the same order, with these places:
+
+======  ==================================================  ================================================
+Edge    Pins                                                Place along the edge (um, pin centres)
+======  ==================================================  ================================================
+west    ``adc_data`` bytes of tracks 0 and 1                y 146.58 to 202.44
+west    ``adc_data`` bytes of tracks 2 and 3                y 486.78 to 542.64
+west    ``adc_data`` bytes of tracks 4 and 5, with          y 826.56 to 882.84 (``ck_data`` at 854.70)
+        ``adc_valid``, ``ck_data``, ``retune_req``
+west    ``adc_data`` bytes of tracks 6 and 7                y 1167.18 to 1223.04
+west    ``servo_data``, ``servo_strobe``, ``ck_servo``      y 1393.14 to 1775.76 (``ck_servo`` at 1595.58)
+east    track k's ``det_data`` byte and ``det_valid[k]``    level with track k's SRAM, from y 15.12
+                                                            (track 0) to 1354.08 (track 7)
+north   positioner, reset and APB pins                      x 32.64 to 1177.92 (``pclk`` at 520.80)
+south   ``test_mode``, ``scan_en``, ``scan_in``,            x 507.36 to 1163.52
+        ``scan_out``
+======  ==================================================  ================================================
+
+The supply straps are the release's TopMetal1 straps on the narrower die: VSS at 21.28 + 75.6 k um for k = 0 to 15
+(16 straps) and VDD at 59.08 + 75.6 k um for k = 0 to 15 (16 straps), with the VDD strap at 12.86 um in pieces
+along the west strip. Exact positions are in revision 1.2's ``dtp.lef``.
+
 Hand-off views
 --------------
 
