@@ -105,7 +105,7 @@ ci-1.2-place: $(R12_RESULTS)/3_3_place_gp.odb
 	$(R12_ORFS) run RUN_SCRIPT=flow/r1_2/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=3_3_place_gp.odb
 
 ci-1.2: ci-1.2-place r1_1-src
-	signoff run signoff/dtp_r1_2.toml --only lock --out build/signoff/ci_r1_2 -j 8
+	signoff run signoff/dtp_r1_2.toml --only lock,design --out build/signoff/ci_r1_2 -j 8
 	signoff run signoff/dtp_r1_2.toml --early $(R12_RESULTS)/3_3_place_gp.odb --out build/signoff/early_r1_2 -j 8
 
 # hand-off views
