@@ -252,10 +252,19 @@ SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) -k -j3 signoff-1.0 signoff-1.1 signoff-1.2
 
-signoff-1.0: $(RESULTS)/7_eco.gds views-1.0
+# Each sign-off run holds about 9 GB, and three at once ran the machine out of memory, so revision 1.1's waits
+# for release 1.0's. A run's exit status is kept in a file, and the checks that follow run either way.
+SIGNOFF_STATUS := build/signoff/status
+
+$(SIGNOFF_STATUS)/dtp: $(RESULTS)/7_eco.gds views-1.0 FORCE
+	mkdir -p $(@D)
 	status=0; \
 	$(MAKE) def-check DEF_CHECK=7_eco.def || status=1; \
 	signoff run signoff/dtp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	echo $$status > $@
+
+signoff-1.0: $(SIGNOFF_STATUS)/dtp
+	status=$$(cat $<); \
 	$(MAKE) worst-paths-1.0 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

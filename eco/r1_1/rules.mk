@@ -105,10 +105,15 @@ own-checks-1.1: $(R11_FINAL_NETLIST) $(R11_SRC)/design.json
 	$(MAKE) sram-hold FLOW_WORK=$(R11_WORK) $(R11_REPORT) || status=1; \
 	exit $$status
 
-signoff-1.1: $(R11_RESULTS)/8_r1_1.gds views-1.1
+$(SIGNOFF_STATUS)/dtp_r1_1: $(R11_RESULTS)/8_r1_1.gds views-1.1 $(SIGNOFF_STATUS)/dtp FORCE
+	mkdir -p $(@D)
 	status=0; \
 	$(MAKE) def-check DEF_CHECK=8_r1_1.def || status=1; \
 	signoff run signoff/dtp_r1_1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	echo $$status > $@
+
+signoff-1.1: $(SIGNOFF_STATUS)/dtp_r1_1
+	status=$$(cat $<); \
 	$(MAKE) worst-paths-1.1 || status=1; \
 	$(MAKE) own-checks-1.1 || status=1; \
 	exit $$status

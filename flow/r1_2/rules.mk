@@ -142,9 +142,14 @@ own-checks-1.2: $(R12_FINAL_NETLIST) $(R11_SRC)/design.json
 	$(MAKE) sram-hold FLOW_WORK=$(R12_WORK) $(R12_REPORT) || status=1; \
 	exit $$status
 
-signoff-1.2: $(R12_RESULTS)/7_eco.gds views-1.2 $(R11_SRC)/design.json
+$(SIGNOFF_STATUS)/dtp_r1_2: $(R12_RESULTS)/7_eco.gds views-1.2 $(R11_SRC)/design.json FORCE
+	mkdir -p $(@D)
 	status=0; \
 	signoff run signoff/dtp_r1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	echo $$status > $@
+
+signoff-1.2: $(SIGNOFF_STATUS)/dtp_r1_2
+	status=$$(cat $<); \
 	$(MAKE) worst-paths-1.2 || status=1; \
 	$(MAKE) own-checks-1.2 || status=1; \
 	exit $$status
