@@ -314,7 +314,7 @@ worst-paths-1.1:
 	$(call worst_paths,$(R11_ORFS),$(R11_LOGS),$(R11_RESULTS),8_r1_1,$(SIGNOFF_DIR)/dtp_r1_1,$(WORST_PATHS_REPORTS)/r1_1/worst_paths.txt)
 
 worst-paths-1.2:
-	$(call worst_paths,$(R12_ORFS),$(R12_LOGS),$(R12_RESULTS),7_eco,$(SIGNOFF_DIR)/dtp_r1_2,$(WORST_PATHS_REPORTS)/r1_2/worst_paths.txt)
+	$(call worst_paths,$(R12_ORFS),$(R12_LOGS),$(R12_RESULTS),8_eco,$(SIGNOFF_DIR)/dtp_r1_2,$(WORST_PATHS_REPORTS)/r1_2/worst_paths.txt)
 
 include eco/r1_1/rules.mk
 include flow/r1_2/rules.mk

@@ -6,8 +6,8 @@ patience = 3
 # revision 1.2: revision 1.1's synthesis, laid out again in its own outline
 [files]
 synth = "build/r1_1/flow/results/ihp-sg13g2/dtp/base/1_2_yosys.v"
-odb = "build/r1_2/flow/results/ihp-sg13g2/dtp/base/7_eco.odb"
-gds = "build/r1_2/flow/results/ihp-sg13g2/dtp/base/7_eco.gds"
+odb = "build/r1_2/flow/results/ihp-sg13g2/dtp/base/8_eco.odb"
+gds = "build/r1_2/flow/results/ihp-sg13g2/dtp/base/8_eco.gds"
 
 [[mode]]
 name = "func"

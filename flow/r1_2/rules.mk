@@ -70,10 +70,34 @@ $(R12_RESULTS)/7_eco.odb: $(R12_RESULTS)/7_1_func.odb
 	$(call r12_eco,7_3_report_shift,report,shift,7_eco.odb)
 	@grep -h "^eco: [67]_[a-z0-9]* " $(R12_LOGS)/7_0_report_*.log $(R12_LOGS)/7_3_report_*.log
 
-$(R12_RESULTS)/7_eco.gds: $(R12_RESULTS)/7_eco.odb
+# The smaller die left ck_data's latest leaves (the SRAMs of tracks 6 and 7) later than release 1.0's while its
+# earliest stayed, and with the derates the skew came to 0.597 ns (r13). Early leaves get buffers on the routed
+# database, measured on its extraction, and the release's ECO repairs run again on the result.
+SKEW_TARGET ?= 0.46
+$(eval $(call stamp,r1_2_skew,flow/r1_2/clock_skew.tcl flow/report_design.tcl))
+
+$(R12_RESULTS)/7_5_skew.odb: $(R12_RESULTS)/7_eco.odb $(STAMPS)/r1_2_skew.sha256
+	$(R12_ORFS) run RUN_SCRIPT=flow/r1_2/clock_skew.tcl RUN_LOG_NAME_STEM=7_5_skew REPORT_DB=7_eco.odb \
+		REPORT_SPEF=$(abspath $(R12_RESULTS))/7_eco_slow.spef REPORT_CORNER=slow REPORT_SDC=constraints/dtp_func.sdc \
+		SKEW_CLOCK=ck_data SKEW_TARGET=$(SKEW_TARGET) SKEW_BUFFER=sg13g2_buf_4 SKEW_OUTPUT=7_5_skew.odb \
+		ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)"
+
+$(R12_RESULTS)/7_6_func.odb: $(R12_RESULTS)/7_5_skew.odb
+	$(call r12_eco,7_6_report_shift,report,shift,7_5_skew.odb)
+	$(call r12_eco,7_6_report_func,report,func,7_5_skew.odb)
+	$(call r12_eco,7_6_func,repair,func,7_5_skew.odb,7_6_func.odb)
+
+$(R12_RESULTS)/8_eco.odb: $(R12_RESULTS)/7_6_func.odb
+	$(call r12_eco,7_7_report_shift,report,shift,7_6_func.odb)
+	$(call r12_eco,7_7_shift,repair,shift,7_6_func.odb,8_eco.odb)
+	$(call r12_eco,8_1_report_func,report,func,8_eco.odb)
+	$(call r12_eco,8_1_report_shift,report,shift,8_eco.odb)
+	@grep -h "^eco: [78]_[a-z0-9_]* " $(R12_LOGS)/7_6_report_*.log $(R12_LOGS)/8_1_report_*.log
+
+$(R12_RESULTS)/8_eco.gds: $(R12_RESULTS)/8_eco.odb
 	$(R12_ORFS) do-klayout_tech do-klayout
-	$(R12_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_4_stream ECO_STEP=stream ECO_INPUT=7_eco.def \
-		ECO_OUTPUT=7_eco.gds
+	$(R12_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=8_2_stream ECO_STEP=stream ECO_INPUT=8_eco.def \
+		ECO_OUTPUT=8_eco.gds
 
 r1_2-synth: $(R12_RESULTS)/1_synth.odb
 r1_2-floorplan: $(R12_RESULTS)/2_floorplan.odb
@@ -82,7 +106,7 @@ r1_2-cts: $(R12_RESULTS)/4_cts.odb
 r1_2-grt: $(R12_RESULTS)/5_1_grt.odb
 r1_2-route: $(R12_RESULTS)/5_route.odb
 r1_2-final: $(R12_RESULTS)/6_final.gds
-r1_2-eco: $(R12_RESULTS)/7_eco.gds
+r1_2-eco: $(R12_RESULTS)/8_eco.gds
 
 # timing at the slow corner on a stage's database, both modes
 r1_2-timing-%: $(R12_RESULTS)/%.odb
@@ -110,18 +134,18 @@ ci-1.2: ci-1.2-place r1_1-src
 
 # hand-off views
 .PHONY: views-1.2
-views-1.2: $(R12_RESULTS)/7_eco.gds
-	$(call write_views,$(R12_ORFS),$(R12_RESULTS),7_eco,$(VIEWS)/1.2)
+views-1.2: $(R12_RESULTS)/8_eco.gds
+	$(call write_views,$(R12_ORFS),$(R12_RESULTS),8_eco,$(VIEWS)/1.2)
 
 # the project's checks on the revision's layout, with the patched copy's bench and harnesses
 R12_CHECKS := build/checks/r1_2
 R12_FINAL_NETLIST := $(R12_CHECKS)/dtp_final.v
-R12_REPORT = REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(R12_RESULTS))/7_eco_%.spef
+R12_REPORT = REPORT_DB=8_eco.odb REPORT_SPEF=$(abspath $(R12_RESULTS))/8_eco_%.spef
 .PHONY: own-checks-1.2 signoff-1.2
 
-$(R12_FINAL_NETLIST): $(R12_RESULTS)/7_eco.gds
+$(R12_FINAL_NETLIST): $(R12_RESULTS)/8_eco.gds
 	mkdir -p $(@D)
-	SCAN_ODB=$(abspath $(R12_RESULTS))/7_eco.odb SCAN_NETLIST=$@ openroad -exit -no_init -no_splash \
+	SCAN_ODB=$(abspath $(R12_RESULTS))/8_eco.odb SCAN_NETLIST=$@ openroad -exit -no_init -no_splash \
 		tests/scan/write_netlist.tcl
 
 own-checks-1.2: $(R12_FINAL_NETLIST) $(R11_SRC)/design.json
@@ -135,14 +159,14 @@ own-checks-1.2: $(R12_FINAL_NETLIST) $(R11_SRC)/design.json
 	python3 $(R11_SRC)/tests/latency/latency_check.py --netlist $(R12_FINAL_NETLIST) --work $(R12_CHECKS)/latency \
 		--threads $(CHECK_THREADS) || status=1; \
 	$(R12_ORFS) run RUN_SCRIPT=flow/r1_2/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
-		CHECK_DB=7_eco.odb || status=1; \
+		CHECK_DB=8_eco.odb || status=1; \
 	$(MAKE) clock-report FLOW_WORK=$(R12_WORK) $(R12_REPORT) || status=1; \
 	$(MAKE) reset-report FLOW_WORK=$(R12_WORK) $(R12_REPORT) RESET_SUMMARY=build/reports/r1_2/reset_report.txt \
 		|| status=1; \
 	$(MAKE) sram-hold FLOW_WORK=$(R12_WORK) $(R12_REPORT) || status=1; \
 	exit $$status
 
-$(SIGNOFF_STATUS)/dtp_r1_2: $(R12_RESULTS)/7_eco.gds views-1.2 $(R11_SRC)/design.json FORCE
+$(SIGNOFF_STATUS)/dtp_r1_2: $(R12_RESULTS)/8_eco.gds views-1.2 $(R11_SRC)/design.json FORCE
 	mkdir -p $(@D)
 	status=0; \
 	signoff run signoff/dtp_r1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
