@@ -309,11 +309,30 @@ The supply straps are the release's TopMetal1 straps on the narrower die: VSS at
 (16 straps) and VDD at 59.08 + 75.6 k um for k = 0 to 15 (16 straps), with the VDD strap at 12.86 um in pieces
 along the west strip. Exact positions are in revision 1.2's ``dtp.lef``.
 
+Its clock figures come from ``make clock-report`` on the final layout of run r14 (``8_eco``) with the flow's
+extraction, measured as for release 1.0. The leaves and the limits are the same:
+
+========  ======  ===========  ===========  ========  ============
+Domain    Corner  Earliest ns  Latest ns    Skew ns   Leaf pins
+========  ======  ===========  ===========  ========  ============
+ck_data   slow    2.165        2.625        0.459     3,842
+ck_data   fast    0.944        1.168        0.224     3,842
+ck_servo  slow    2.102        2.530        0.429     1,705
+ck_servo  fast    0.901        1.122        0.222     1,705
+pclk      slow    2.174        2.548        0.373     1,049
+pclk      fast    0.935        1.113        0.178     1,049
+========  ======  ===========  ===========  ========  ============
+
+In the shift mode the three trees spread from 2.102 to 2.625 ns at slow and 0.901 to 1.168 ns at fast, so the
+tester clock needs no balancing between the ports beyond 0.53 ns. The scan chains are those of the table above,
+with the same lengths.
+
 Hand-off views
 --------------
 
-``make views`` writes the views below for each revision, those of release 1.0 into ``build/views/1.0`` and those
-of revision 1.1 into ``build/views/1.1``. The views of release 1.0 were written from the final layout of r08.
+``make views`` writes the views below for each revision, those of release 1.0 into ``build/views/1.0``, those
+of revision 1.1 into ``build/views/1.1`` and those of revision 1.2 into ``build/views/1.2``. The views of release
+1.0 were written from the final layout of r08, those of 1.2 from that of r13.
 
 ======================================  ==============================================================
 File                                    Content

@@ -577,6 +577,14 @@ channel would move the track bands and the north band towards about 0.65 each, a
 logic is the larger share of the clock trees and of the APB and positioner wires. Placement density is 0.66, chosen
 against 0.62 at global route (``runs/r11_r1_2_place.rst``).
 
+The clock trees are built and balanced by the release's scripts. In the smaller die the balance target, the
+latest leaf of the three clocks, lies about 0.07 ns later than in release 1.0, and after routing ck_data's SRAM
+clock pins in tracks 6 and 7 arrive last, so that the skew with the derates came to 0.597 ns (run r13). Revision
+1.2 therefore has a stage of its own on the routed database (``flow/r1_2/clock_skew.tcl``). It times ck_data's
+leaves on the extraction at the slow corner, puts an ``sg13g2_buf_4`` in front of every group of leaves on one
+driver whose early arrival lies more than 0.46 ns before the latest late arrival, and repeats until none does. The
+new nets are routed incrementally, and the release's ECO repairs of both modes then run again on the result.
+
 Revision 1.2's floorplan check (``flow/r1_2/check_floorplan.tcl``) gives the outline in sites and rows, the ratio,
 the die area, the utilization at floorplan (0.59 to 0.65) and the placed density of each region, which must stay
 under 0.75 in a band, 0.55 in a channel and 0.40 in the strip. The 260 spare cells are placed by the release's

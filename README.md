@@ -8,12 +8,13 @@ register file holds the configuration, and a controller owns the ck_data root cl
 synchronizers. Clocks are ck_data (140 MHz), ck_servo (50 MHz) and pclk (40 MHz), in a functional and a scan shift
 mode.
 
-![routed block](doc/images/dtp_routed.png)
+![routed block](doc/images/dtp_routed.png) ![routed block, revision 1.2](doc/images/dtp_r1_2_routed.png)
 
-The routed block of run r08 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and the
-ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the servo
-side and register file in the north band with the APB pins, and the scan pins on the south edge. Revision 1.1 has
-the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`.
+Left, the routed block of run r08 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and
+the ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the
+servo side and register file in the north band with the APB pins, and the scan pins on the south edge. Revision 1.1
+has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`. Right, revision 1.2 of run
+r13 at the same scale (1210.6 by 1814.4 um): the same arrangement with narrower channels and a shorter north band.
 
 ## Targets and results
 
@@ -68,6 +69,30 @@ table against that database. Figures from r10; the trial run r09 on r08's layout
 | Insertion delay and skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.504 / 0.472, ck_servo 2.444 / 0.390, pclk 2.422 / 0.391 ns | r10, clock report |
 | Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset (6,570 of 6,600 timed, none failing), SRAM hold +0.154 / +0.030 ns, floorplan with spares | r10 |
 
+**Revision 1.2: run r14 on commit 82fabe1, SIGNOFF PASS** for `dtp_r1_2`, with every one of the project's checks
+passing on its layout. Revision 1.1's function laid out again in a die of 2,196,440 um2 (85% of release 1.0's
+2,592,965 um2 is the limit), with its own configuration `flow/r1_2/config.mk`, outline and column scripts and a
+clock skew stage of its own; release 1.0's flow files are unchanged. Run r13 (`make signoff` of the three layouts
+from a clean checkout of c627b6b, empty build) gave SIGNOFF PASS for `dtp`, `dtp_r1_1` and `dtp_r1_2`, rebuilt
+release 1.0's and 1.1's DEF byte for byte, and passed every project check but revision 1.2's ck_data skew (0.597 ns).
+r14 is r13's build with the skew stage and its repairs added to revision 1.2 only, then its sign-off and checks
+(`make signoff-1.2`). One `make signoff` of all three layouts from a clean checkout with the skew stage has not
+been run.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Die area | at most 2,200,000 um2, 1.5 times as tall as wide | 2,196,440 um2 (1210.56 by 1814.40 um), core 2,490 sites by 476 rows | r14, goal `die_area_um2` |
+| Utilization at floorplan; after routing | | 62.1%; 68.8% | r13, floorplan check; sign-off |
+| Placed density by region (routed) | | north 0.66, tracks 0.54 to 0.67, channels 0.32 to 0.44, strip 0.15 | r13, floorplan check |
+| Equivalence with revision 1.1's synthesis | proved | proved | r14 |
+| Setup, func, slow / fast | slack >= 0 | +0.539 / +1.750 ns | r14 |
+| Hold, func, slow / fast | slack >= 0 | +0.240 / +0.042 ns | r14 |
+| Setup, shift, slow | slack >= 0 | +19.118 ns | r14 |
+| Hold, shift, slow / fast | slack >= 0 | +0.240 / +0.081 ns | r14 |
+| Insertion delay, slow | 2.7 ns | ck_data 2.625, ck_servo 2.530, pclk 2.548 ns | r14, clock report |
+| Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.459, 0.429, 0.373 ns | r14, clock report |
+| Project's checks | as 1.1 | see the record `runs/r14_r1_2_skew.rst` | r14 |
+
 ## State
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, `doc/integration.rst`), the review table
@@ -96,14 +121,34 @@ Open:
 - two control mutants survive (the buffer write enable stuck at 1, and the request answer flag in `dtp_regs`); no
   input within the interface rules was found that shows either;
 - the clock report's slew part has never failed, since neither SDC sets a clock slew limit;
-- the worst-path excerpts (`flow/path_excerpt.py`) read sign-off's reports, which keep five paths a group; in r08
-  the ck_servo excerpt at slow in func is therefore not that clock's worst path (9.004 ns shown, 5.540 ns in
-  sign-off's endpoint table), and the record says so;
 - the four-state check counts `det_valid` beats over the whole run, so a track left disabled after its second
   `por_n` would pass it (the reset run covers that case).
 
+The worst-path excerpts of r08 read sign-off's reports, which keep five paths a group. The project's own report
+per path group (`make worst-paths-1.0`) searched every endpoint of the ck_servo group on r10's layout and found the
+excerpt's +9.004 ns path to be that clock's worst, so the earlier open item, which read a 5.540 ns figure of
+sign-off's endpoint table as ck_servo's, was wrong. The release records from r13 on take their excerpts from that
+report.
+
+Closed for revision 1.2: its outline and floorplan, derived from each region's synthesized cell area
+(`flow/r1_2/region_areas.tcl`, `doc/spec.rst`), its configuration and flow (`flow/r1_2/`), placement density chosen
+at global route (r11), the clock skew stage, its sign-off configuration `signoff/dtp_r1_2.toml`, its floorplan check
+with region densities, the DEF comparison of releases 1.0 and 1.1 in `make signoff` (seen to fail on a changed DEF),
+the worst-path report per clock on sign-off's extraction (`make worst-paths-1.0`, `-1.1`, `-1.2`), the views in
+`build/views/1.2`, and the documents (`doc/spec.rst`, `doc/integration.rst`, `doc/design_review.rst` R13 to R16,
+`doc/verification.rst`). The three unexplained logic cells of the 1.1 record are explained there: logic cells are
+counted in the synthesized netlist, and 1.1's synthesis has 28 more.
+
+Open for revision 1.2:
+
+- one `make signoff` of all three layouts from a clean checkout, with the clock skew stage, has not been run; r13
+  ran the three from clean before the stage existed, and r14 added the stage on r13's build;
+- `make signoff` lets at most two sign-off runs go at once since r13 ran out of memory, which has not been timed
+  from a clean checkout yet (r13 took 160 minutes with three at once).
+
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
-the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10) and as revision 1.1 (r10).
+the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10 and r13), as revision 1.1 (r10, again in r13) and as
+revision 1.2 (r14).
 
 ## Use
 
@@ -116,16 +161,21 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It checks the generated sources, runs `signoff run signoff/dtp.toml --only lock,design,bench,coverage,mutants`,
-applies the revision 1.1 patches and runs `signoff run signoff/dtp_r1_1.toml --only lock,design,bench`, runs the
-flow through global placement with the constraint, macro, supply, floorplan and scan checks, and runs
-`signoff run --early` on the placed database. It needs `patch`, which `.ci/run` installs if it is missing.
+applies the revision 1.1 patches and runs `signoff run signoff/dtp_r1_1.toml --only lock,design,bench`, then runs
+release 1.0's and revision 1.2's flows through global placement side by side, each with the constraint, macro,
+supply, floorplan and scan checks and `signoff run --early` on its placed database, and runs
+`signoff run signoff/dtp_r1_2.toml --only lock,design`. It needs `patch`, which `.ci/run` installs if it is
+missing. It took 17.5 minutes in a clean clone at commit 82fabe1.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`; `make eco` for release 1.0's ECO stage
 on the routed database; `make r1_1-src`, `r1_1-synth`, `r1_1-cones` and `eco-r1_1` for revision 1.1's patched
 copy, its synthesis, the comparison of the two netlists and the metal-only ECO on release 1.0's layout; `make
-views` for the hand-off views of both revisions (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of both
-modes); `make signoff` for the whole sign-off of both revisions, side by side (`signoff-1.0`, `signoff-1.1`), each
-followed by the project's checks on its layout (`own-checks`, `own-checks-1.1`); `make scan-check`, `x-check`,
+r1_2-floorplan`, `r1_2-place`, `r1_2-cts`, `r1_2-grt`, `r1_2-route`, `r1_2-eco` for revision 1.2's flow in
+`build/r1_2`; `make views` for the hand-off views of the three revisions (GDS, LEF, Liberty for each corner,
+netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the three layouts, side by side
+(`signoff-1.0`, `signoff-1.1`, `signoff-1.2`), each followed by the worst-path report and the project's checks on
+its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`), with the DEF comparison of releases 1.0 and 1.1
+(`make def-check`); `make scan-check`, `x-check`,
 `latency-check`, `bench-netlist`, `reset-report`, `clock-report`, `sram-hold`; `make negative-checks`, which runs
 each of those checks on a bad input; and `make timing-3_place` for the slow corner timing of a stage. Builds go to
 `build/`.
