@@ -325,7 +325,8 @@ pclk      fast    0.935        1.113        0.178     1,049
 
 In the shift mode the three trees spread from 2.102 to 2.625 ns at slow and 0.901 to 1.168 ns at fast, so the
 tester clock needs no balancing between the ports beyond 0.53 ns. The scan chains are those of the table above,
-with the same lengths.
+with the same lengths. Sign-off gave 0.139% (1.67 mV) of static drop and 68.9 mW on the workload for r14's layout.
+Setup and hold slacks inside the block are +0.539 ns and +0.042 ns in the functional mode (``runs/r14_r1_2_skew.rst``).
 
 Hand-off views
 --------------

@@ -482,6 +482,9 @@ channels) and with a band bound of 0.3 (``miss: north density 0.585 above 0.30``
 placed database of run r11. Release 1.0's check fails on the same database with the utilization, channel and gap
 misses, which is why the revision has its own.
 
+The clock report failed on revision 1.2's first routed layout (run r13: ck_data skew 0.597 ns against 0.5), which
+led to the revision's clock skew stage, and passed on the layout after it (run r14: 0.459 ns).
+
 ``make signoff`` compares release 1.0's ``7_eco.def`` and revision 1.1's ``8_r1_1.def`` with the sha256 sums of run
 r10 in ``runs/r10_def.sha256`` (``make def-check``), since both must be rebuilt byte for byte beside revision 1.2.
 The check is the ``def_changed`` case of the table above.

@@ -106,3 +106,40 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,020,500
+   * - :doc:`r11_r1_2_place`
+     - c627b6b
+     - revision 1.2 through global route at placement densities 0.66 and 0.62
+     - -0.134 / -0.226 (global route, 0.05 margin)
+     - -4.9 / -5.5
+     - +0.100
+     - 0 (global route)
+     - 
+     - 
+   * - :doc:`r12_r1_2_route`
+     - c627b6b
+     - revision 1.2 routed in the development build; sign-off stopped out of memory after 25 checks passed
+     - +0.598
+     - 0
+     - +0.042 func, +0.076 shift
+     - 0 (global route)
+     - 0
+     - 1,019,960
+   * - :doc:`r13_release`
+     - c627b6b
+     - make signoff of the three layouts from a clean checkout: SIGNOFF PASS for all three; 1.2's ck_data skew
+       0.597 ns in the clock report
+     - +0.378 (1.0), +0.379 (1.1), +0.598 (1.2)
+     - 0
+     - +0.030 / +0.030 / +0.042 func
+     - 0 (global route)
+     - 0
+     - 1,020,500 (1.0), 1,019,960 (1.2)
+   * - :doc:`r14_r1_2_skew`
+     - 82fabe1
+     - revision 1.2's clock skew stage and repairs on r13's build, sign-off and project checks
+     - +0.539
+     - 0
+     - +0.042 func, +0.081 shift
+     - 0 (global route)
+     - 0
+     - 

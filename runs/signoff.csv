@@ -33,3 +33,20 @@ dtp_r1_1,setup_slack_ns,0.378598
 dtp_r1_1,synth_cells,57130
 dtp_r1_1,timed_endpoints,40381
 dtp_r1_1,wire_length_um,2.55783e+06
+dtp_r1_2,bench_cycles,5989
+dtp_r1_2,bench_samples_per_cycle,8
+dtp_r1_2,bench_steady_from_ns,14764
+dtp_r1_2,bench_steady_to_ns,32169
+dtp_r1_2,cell_area_um2,1.02173e+06
+dtp_r1_2,core_area_um2,2.1505e+06
+dtp_r1_2,die_area_um2,2.19644e+06
+dtp_r1_2,excepted_endpoints,1418
+dtp_r1_2,exceptions,12
+dtp_r1_2,hold_slack_ns,0.041628
+dtp_r1_2,max_delays_ns,52.142
+dtp_r1_2,period_ns,7.142
+dtp_r1_2,power_mw,68.9257
+dtp_r1_2,setup_slack_ns,0.538588
+dtp_r1_2,synth_cells,57130
+dtp_r1_2,timed_endpoints,40380
+dtp_r1_2,wire_length_um,2.4953e+06

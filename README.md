@@ -91,7 +91,16 @@ been run.
 | Hold, shift, slow / fast | slack >= 0 | +0.240 / +0.081 ns | r14 |
 | Insertion delay, slow | 2.7 ns | ck_data 2.625, ck_servo 2.530, pclk 2.548 ns | r14, clock report |
 | Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.459, 0.429, 0.373 ns | r14, clock report |
-| Project's checks | as 1.1 | see the record `runs/r14_r1_2_skew.rst` | r14 |
+| Slew, capacitance, fanout | Liberty limits | met | r14 |
+| Recovery and removal, every reset pin | slack >= 0 | 6,570 of 6,600 pins timed without exception in func (8 entry points, 22 tied), none failing, three corners | r14, `make reset-report` |
+| Trim loop; feedforward latency | 8 ck_data; 40 ck_servo + 6 ck_data | 7; 19 ck_servo + 5 ck_data | r14, `make latency-check` |
+| Throughput | 8 samples per ck_data cycle | 8.000 | r14, bench `workload` |
+| SRAM input hold, slow / fast | slack >= 0 | +0.270 / +0.042 ns | r14, `make sram-hold` |
+| Static IR drop | 3% per rail | 0.139% (1.67 mV) | r14, ir |
+| Power on the workload | | 68.9 mW | r14, power |
+| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna | r14 |
+| Bench, gate-level simulation, mutants, coverage | as 1.1 | passed (99.7% lines, 99.2% branches; mutants 29 of 30, 18 of 20) | r14 |
+| Project's checks | as 1.1 | passed: bench runs on the final netlist, scan (eight chains, 6,580 flops), four-state, latency, clock, reset, SRAM hold, floorplan with region densities | r14 |
 
 ## State
 
