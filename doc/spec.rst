@@ -625,3 +625,6 @@ shadow. After ``por_n`` every track therefore stays inactive, releases nothing a
 software has written ``TRACK_ENABLE`` and committed it. A reset of the ck_data domain alone clears the shadow, which
 then loads the committed copy again through the request after the reset (Configuration crossing), so a retune
 restarts the enabled tracks as in 1.0. Ports, registers, latencies and throughput are those of 1.0.
+
+Revision 1.2 has the RTL and function of 1.1 and is laid out again from 1.1's synthesis in a smaller outline
+(Revision 1.2 floorplan). Its ports, registers, latencies and throughput are those of 1.1.

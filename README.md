@@ -14,7 +14,7 @@ Left, the routed block of run r08 (1316.6 by 1969.4 um): the SRAM column with it
 the ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the
 servo side and register file in the north band with the APB pins, and the scan pins on the south edge. Revision 1.1
 has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`. Right, revision 1.2 of run
-r13 at the same scale (1210.6 by 1814.4 um): the same arrangement with narrower channels and a shorter north band.
+r14 at the same scale (1210.6 by 1814.4 um): the same arrangement with narrower channels and a shorter north band.
 
 ## Targets and results
 
@@ -77,7 +77,7 @@ from a clean checkout of c627b6b, empty build) gave SIGNOFF PASS for `dtp`, `dtp
 release 1.0's and 1.1's DEF byte for byte, and passed every project check but revision 1.2's ck_data skew (0.597 ns).
 r14 is r13's build with the skew stage and its repairs added to revision 1.2 only, then its sign-off and checks
 (`make signoff-1.2`). One `make signoff` of all three layouts from a clean checkout with the skew stage has not
-been run.
+been run, so revision 1.2 has passed sign-off but is not yet named a release.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -145,8 +145,8 @@ at global route (r11), the clock skew stage, its sign-off configuration `signoff
 with region densities, the DEF comparison of releases 1.0 and 1.1 in `make signoff` (seen to fail on a changed DEF),
 the worst-path report per clock on sign-off's extraction (`make worst-paths-1.0`, `-1.1`, `-1.2`), the views in
 `build/views/1.2`, and the documents (`doc/spec.rst`, `doc/integration.rst`, `doc/design_review.rst` R13 to R16,
-`doc/verification.rst`). The three unexplained logic cells of the 1.1 record are explained there: logic cells are
-counted in the synthesized netlist, and 1.1's synthesis has 28 more.
+`doc/verification.rst`). The three untraced logic cells of the 1.1 record are explained in
+`runs/r09_r1_1_eco.rst`: logic cells are counted in the synthesized netlist, and 1.1's synthesis has 28 more.
 
 Open for revision 1.2:
 
@@ -156,8 +156,8 @@ Open for revision 1.2:
   from a clean checkout yet (r13 took 160 minutes with three at once).
 
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
-the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10 and r13), as revision 1.1 (r10, again in r13) and as
-revision 1.2 (r14).
+the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10 and r13) and as revision 1.1 (r10, again in r13).
+Revision 1.2 passed sign-off and every project check in r14, on r13's build with its skew stage added.
 
 ## Use
 
