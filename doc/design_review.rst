@@ -130,7 +130,8 @@ from the review of revision 1.2's smaller outline.
        channels, gaps and north band are sized from it (:doc:`spec`, Revision 1.2 floorplan). The north band is
        445 um tall and expected at a density of 0.62, so the servo side keeps its place.
      - ``flow/r1_2/region_areas.tcl`` on the floorplan database; the placed density of each region in revision
-       1.2's floorplan check, 0.59 in the north band and 0.51 to 0.62 in the track bands after placement (r11).
+       1.2's floorplan check, 0.59 in the north band and 0.51 to 0.62 in the track bands after placement (r11),
+       0.66 and 0.54 to 0.68 on the final layout (r14), against 0.62 and 0.66 to 0.68 expected. Met.
    * - R14
      - Counting the channels and the input strip as free rows understates the density of the rows east and north
        of the column.
@@ -145,11 +146,11 @@ from the review of revision 1.2's smaller outline.
      - high
      - Release 1.0's flow files stay unchanged, and revision 1.2 has its own configuration, outline and column
        scripts. ``make signoff`` compares the final DEF of 1.0 and 1.1 with the sha256 sums of run r10.
-     - ``make def-check``, seen to fail on a DEF with one coordinate changed (``def_changed``). The diff of release
-       1.0's flow files against 1a34f46 is empty.
+     - ``make def-check``, seen to fail on a DEF with one coordinate changed (``def_changed``); it passed for both
+       DEF in r13. The diff of release 1.0's flow files against 1a34f46 is empty.
    * - R16
      - A core of 1759.68 um is 465.52 rows, and rounding up to whole rows put the die over the limit then proposed.
      - low
      - The core is a whole number of rows and sites, chosen so that the die stays within the limit after rounding.
      - The die script and revision 1.2's floorplan check: 2,490 sites by 476 rows, die 2,196,440 um2, ratio 1.499
-       (r11); sign-off's goal ``die_area_um2``.
+       (r11); sign-off's goal ``die_area_um2``, passed in r13 and r14.
