@@ -567,15 +567,16 @@ total       875,279             1,020,696         1,663,959       0.61       0.5
 The synthesized total is that of the floorplan database, which holds one tie cell for each tied pin (8,194 um2
 more than the die script's count). The last column applies the same counts to release 1.0's regions.
 
-The die leaves 1,335 um of column height and north band together after the eight SRAMs and gaps. The gap between the
-backs of two pairs holds no cells, so it is only as wide as the two halos need (4 um, 6.67 um on the row grid). A
-channel of 56 um (59.59 um on the row grid) holds its registers at a quarter of its area and leaves the rest of its
-half-density cap for the hold buffers that the shorter ADC-to-SRAM paths will need. The column is then 1,354.13 um
-tall, and the north band of 445.15 um holds the ck_servo and pclk logic at 0.62, release 1.0's placement density,
-so the servo side keeps its place. The track bands, 733 um wide east of the column, come out at 0.66 to 0.68. A wider
-channel would move the track bands and the north band towards about 0.65 each, at the cost of the north band, whose
-logic is the larger share of the clock trees and of the APB and positioner wires. Placement density is 0.66, chosen
-against 0.62 at global route (``runs/r11_r1_2_place.rst``).
+The gap between the backs of two pairs holds no cells, so it is only as wide as the two halos need (4 um, 6.67 um
+on the row grid). After the eight SRAMs (1,095.76 um) and the three gaps, 683.5 um of the core's height remain for
+the four channels and the north band. A channel of 56 um (59.59 um on the row grid) holds its registers at a quarter
+of its area and leaves the rest of its half-density cap for the hold buffers that the shorter ADC-to-SRAM paths will
+need. The column is then 1,354.13 um tall, and the north band of 445.15 um holds the ck_servo and pclk logic at
+0.62, release 1.0's placement density, so the servo side keeps its place. The track bands, 733 um wide east of the
+column, come out at 0.66 to 0.68. A wider channel would bring the track bands and the north band to about 0.65
+each. Placement density is 0.66, chosen against 0.62 at global route (``runs/r11_r1_2_place.rst``). On the final
+layout of run r14 the regions came to 0.66 in the north band, 0.54 to 0.68 in the track bands, 0.34 to 0.44 in the
+channels and 0.15 in the strip, 0.614 over the core.
 
 The clock trees are built and balanced by the release's scripts. In the smaller die the balance target, the
 latest leaf of the three clocks, lies about 0.07 ns later than in release 1.0, and after routing ck_data's SRAM
