@@ -361,7 +361,7 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - What the check printed
    * - ``make scan-check``
      - The SCD nets of the 4th and 11th flops of chain 0 exchanged (``scan_swap``)
-     - ``scan-check: FAIL: chain 0: 609 flops in the netlist, 616 in the report, first difference at position 3``
+     - ``scan-check: FAIL: chain 0: 630 flops in the netlist, 637 in the report, first difference at position 3``
    * - ``make x-check``
      - ``RESET_B`` of the ``pready`` flop of ``u_regs`` tied to 1 (``xcheck_reset``)
      - ``x-check: FAIL on .../dtp.v: 1 unknown control outputs from 106.001 ns`` (``pready=x``)
@@ -373,7 +373,7 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - ``latency-check: FAIL on .../dtp.sv: data side 7 > 6, tracks 0 1 2 3 4 5 6 7``
    * - ``make clock-report``
      - ``sg13g2_dlygate4sd3_1`` inserted ahead of the clock pin of ``read_data_q[9]`` in track 0 (``clock_skew``)
-     - ``ck_data ck_data insertion delay 2.890 (limit 2.7), skew 0.950 (limit 0.5) FAIL`` at the slow corner
+     - ``ck_data ck_data insertion delay 2.912 (limit 2.7), skew 0.913 (limit 0.5) FAIL`` at the slow corner
    * - ``make reset-report``
      - The functional SDC without the ``set_max_delay`` of ``por_n`` and ``retune_req`` (``reset_max_delay``)
      - ``reset: fail u_ctrl/u_data_por_sync/meta_q$_DFF_PN0_/RESET_B: no set_max_delay from por_n or retune_req``
@@ -400,7 +400,8 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - Release 1.0's ``7_eco.def`` with one placement coordinate changed by one digit (``def_changed``)
      - ``build/flow/results/ihp-sg13g2/dtp/base/7_eco.def: FAILED``
 
-Every case fails as expected. The one-stage case first passed, since the design has one cycle of margin on the
+Every case fails as expected. The table gives the lines of the last full run, on release 1.0's layout of r08, after
+the case folders gained links to ``eco`` and ``runs``, which the make files now include and read. The one-stage case first passed, since the design has one cycle of margin on the
 data side (5 of 6) and in the trim loop (7 of 8) and the latency check compared its counts only with the limits.
 The check now also compares each count with the design's, and the table shows it after that change.
 
