@@ -13,7 +13,7 @@ OK``), so every figure of theirs equals r10's. Sign-off gave SIGNOFF PASS for ``
 
 On revision 1.2 every project check passed but the clock report. The bench runs on the final netlist, scan shift
 through the eight chains (637 to 1,705 flip-flops, as in 1.0), four-state, latency (7 and 19+5), reset timing
-(6,578 of 6,600 reset pins timed without exception in func, 22 tied), SRAM input hold and the floorplan check passed.
+(6,570 of 6,600 reset pins timed without exception in func, 8 entry points, 22 tied), SRAM input hold and the floorplan check passed.
 The clock report read::
 
     ck_data  ck_data  gated           690    2.028    2.529
