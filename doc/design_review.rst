@@ -131,7 +131,7 @@ from the review of revision 1.2's smaller outline.
        445 um tall and expected at a density of 0.62, so the servo side keeps its place.
      - ``flow/r1_2/region_areas.tcl`` on the floorplan database; the placed density of each region in revision
        1.2's floorplan check, 0.59 in the north band and 0.51 to 0.62 in the track bands after placement (r11),
-       0.66 and 0.54 to 0.68 on the final layout (r14), against 0.62 and 0.66 to 0.68 expected. Met.
+       0.66 and 0.54 to 0.68 on the final layout (r14, r15), against 0.62 and 0.66 to 0.68 expected. Met.
    * - R14
      - Counting the channels and the input strip as free rows understates the density of the rows east and north
        of the column.
@@ -145,12 +145,13 @@ from the review of revision 1.2's smaller outline.
        of release 1.0 without any check noticing, since 1.1's frozen check compares with the rebuilt database.
      - high
      - Release 1.0's flow files stay unchanged, and revision 1.2 has its own configuration, outline and column
-       scripts. ``make signoff`` compares the final DEF of 1.0 and 1.1 with the sha256 sums of run r10.
+       scripts. ``make signoff`` compares the final DEF of 1.0 and 1.1 with the sha256 sums of run r10, and
+       since release 1.2 that of 1.2 with run r15's.
      - ``make def-check``, seen to fail on a DEF with one coordinate changed (``def_changed``); it passed for both
-       DEF in r13. The diff of release 1.0's flow files against 1a34f46 is empty.
+       DEF in r13 and r15. The diff of release 1.0's flow files against 1a34f46 is empty at r15's commit.
    * - R16
      - A core of 1759.68 um is 465.52 rows, and rounding up to whole rows put the die over the limit then proposed.
      - low
      - The core is a whole number of rows and sites, chosen so that the die stays within the limit after rounding.
      - The die script and revision 1.2's floorplan check: 2,490 sites by 476 rows, die 2,196,440 um2, ratio 1.499
-       (r11); sign-off's goal ``die_area_um2``, passed in r13 and r14.
+       (r11); sign-off's goal ``die_area_um2``, passed in r13, r14 and r15.

@@ -309,8 +309,8 @@ The supply straps are the release's TopMetal1 straps on the narrower die: VSS at
 (16 straps) and VDD at 59.08 + 75.6 k um for k = 0 to 15 (16 straps), with the VDD strap at 12.86 um in pieces
 along the west strip. Exact positions are in revision 1.2's ``dtp.lef``.
 
-Its clock figures come from ``make clock-report`` on the final layout of run r14 (``8_eco``) with the flow's
-extraction, measured as for release 1.0. The leaves and the limits are the same:
+Its clock figures come from ``make clock-report`` on the final layout of release run r15 (``8_eco``, equal byte for
+byte to r14's) with the flow's extraction, measured as for release 1.0. The leaves and the limits are the same:
 
 ========  ======  ===========  ===========  ========  ============
 Domain    Corner  Earliest ns  Latest ns    Skew ns   Leaf pins
@@ -325,15 +325,15 @@ pclk      fast    0.935        1.113        0.178     1,049
 
 In the shift mode the three trees spread from 2.102 to 2.625 ns at slow and 0.901 to 1.168 ns at fast, so the
 tester clock needs no balancing between the ports beyond 0.53 ns. The scan chains are those of the table above,
-with the same lengths. Sign-off gave 0.139% (1.67 mV) of static drop and 68.9 mW on the workload for r14's layout.
-Setup and hold slacks inside the block are +0.539 ns and +0.042 ns in the functional mode (``runs/r14_r1_2_skew.rst``).
+with the same lengths. Sign-off gave 0.139% (1.67 mV) of static drop and 68.9 mW on the workload for r15's layout.
+Setup and hold slacks inside the block are +0.539 ns and +0.042 ns in the functional mode (``runs/r15_release.rst``).
 
 Hand-off views
 --------------
 
 ``make views`` writes the views below for each revision, those of release 1.0 into ``build/views/1.0``, those
 of revision 1.1 into ``build/views/1.1`` and those of revision 1.2 into ``build/views/1.2``. The views of release
-1.0 were written from the final layout of r08, those of 1.2 from that of r13.
+1.0 were written from the final layout of r08, those of the three revisions again in the release run r15.
 
 ======================================  ==============================================================
 File                                    Content

@@ -575,7 +575,7 @@ need. The column is then 1,354.13 um tall, and the north band of 445.15 um holds
 0.62, release 1.0's placement density, so the servo side keeps its place. The track bands, 733 um wide east of the
 column, come out at 0.66 to 0.68. A wider channel would bring the track bands and the north band to about 0.65
 each. Placement density is 0.66, chosen against 0.62 at global route (``runs/r11_r1_2_place.rst``). On the final
-layout of run r14 the regions came to 0.66 in the north band, 0.54 to 0.68 in the track bands, 0.34 to 0.44 in the
+layout of runs r14 and r15 (release 1.2, the same layout) the regions came to 0.66 in the north band, 0.54 to 0.68 in the track bands, 0.34 to 0.44 in the
 channels and 0.15 in the strip, 0.614 over the core.
 
 The clock trees are built and balanced by the release's scripts. In the smaller die the balance target, the
@@ -628,4 +628,5 @@ then loads the committed copy again through the request after the reset (Configu
 restarts the enabled tracks as in 1.0. Ports, registers, latencies and throughput are those of 1.0.
 
 Revision 1.2 has the RTL and function of 1.1 and is laid out again from 1.1's synthesis in a smaller outline
-(Revision 1.2 floorplan). Its ports, registers, latencies and throughput are those of 1.1.
+(Revision 1.2 floorplan). Its ports, registers, latencies and throughput are those of 1.1. It was released as
+release 1.2 by run r15 at commit 4f026d1.

@@ -484,11 +484,15 @@ placed database of run r11. Release 1.0's check fails on the same database with 
 misses, which is why the revision has its own.
 
 The clock report failed on revision 1.2's first routed layout (run r13: ck_data skew 0.597 ns against 0.5), which
-led to the revision's clock skew stage, and passed on the layout after it (run r14: 0.459 ns).
+led to the revision's clock skew stage, and passed on the layout after it (run r14: 0.459 ns) and in the release run r15, which rebuilt that layout from a
+clean checkout.
 
 ``make signoff`` compares release 1.0's ``7_eco.def`` and revision 1.1's ``8_r1_1.def`` with the sha256 sums of run
 r10 in ``runs/r10_def.sha256`` (``make def-check``), since both must be rebuilt byte for byte beside revision 1.2.
-The check is the ``def_changed`` case of the table above.
+The check is the ``def_changed`` case of the table above; both passed in r13 and in the release run r15. Since
+release 1.2, ``make signoff`` also compares revision 1.2's ``8_eco.def`` with run r15's sum in
+``runs/r15_def.sha256``, with the same target; that was seen to pass on r15's build and to fail on a copy of the DEF
+with one line added, run by hand, and is not a case of ``make negative-checks``.
 
 ``make worst-paths-1.0`` (and ``-1.1``, ``-1.2``) reports the worst path of every path group, setup at slow and
 hold at fast in both modes, from sign-off's extraction of the final layout, since sign-off's own reports keep five

@@ -143,3 +143,13 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 
+   * - :doc:`r15_release`
+     - 4f026d1
+     - release 1.2: make signoff of the three layouts from a clean checkout, SIGNOFF PASS for all three, every
+       project check passed; 1.2's layout equal to r14's
+     - +0.378 (1.0), +0.379 (1.1), +0.539 (1.2)
+     - 0
+     - +0.030 / +0.030 / +0.042 func
+     - 0 (global route)
+     - 0
+     - 1,020,500 (1.0), 1,021,732 (1.2)

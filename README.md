@@ -13,8 +13,8 @@ mode.
 Left, the routed block of run r08 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and
 the ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the
 servo side and register file in the north band with the APB pins, and the scan pins on the south edge. Revision 1.1
-has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`. Right, revision 1.2 of run
-r14 at the same scale (1210.6 by 1814.4 um): the same arrangement with narrower channels and a shorter north band.
+has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`. Right, release 1.2 (run r14's
+layout, which release run r15 rebuilt byte for byte) at the same scale (1210.6 by 1814.4 um): the same arrangement with narrower channels and a shorter north band.
 
 ## Targets and results
 
@@ -69,38 +69,37 @@ table against that database. Figures from r10; the trial run r09 on r08's layout
 | Insertion delay and skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.504 / 0.472, ck_servo 2.444 / 0.390, pclk 2.422 / 0.391 ns | r10, clock report |
 | Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset (6,570 of 6,600 timed, none failing), SRAM hold +0.154 / +0.030 ns, floorplan with spares | r10 |
 
-**Revision 1.2: run r14 on commit 82fabe1, SIGNOFF PASS** for `dtp_r1_2`, with every one of the project's checks
-passing on its layout. Revision 1.1's function laid out again in a die of 2,196,440 um2 (85% of release 1.0's
-2,592,965 um2 is the limit), with its own configuration `flow/r1_2/config.mk`, outline and column scripts and a
-clock skew stage of its own; release 1.0's flow files are unchanged. Run r13 (`make signoff` of the three layouts
-from a clean checkout of c627b6b, empty build) gave SIGNOFF PASS for `dtp`, `dtp_r1_1` and `dtp_r1_2`, rebuilt
-release 1.0's and 1.1's DEF byte for byte, and passed every project check but revision 1.2's ck_data skew (0.597 ns).
-r14 is r13's build with the skew stage and its repairs added to revision 1.2 only, then its sign-off and checks
-(`make signoff-1.2`). One `make signoff` of all three layouts from a clean checkout with the skew stage has not
-been run, so revision 1.2 has passed sign-off but is not yet named a release.
+**Release 1.2: run r15 on commit 4f026d1, SIGNOFF PASS** for `dtp_r1_2` (`make signoff` of the three layouts
+from a clean checkout with an empty build, 178 minutes: SIGNOFF PASS for `dtp` with 28 checks, `dtp_r1_1` with 29
+and `dtp_r1_2` with 28, the DEF comparison of releases 1.0 and 1.1 passed, and every one of the project's checks
+passed on all three layouts). Revision 1.1's function laid out again in a die of 2,196,440 um2 (85% of release
+1.0's 2,592,965 um2 is the limit), with its own configuration `flow/r1_2/config.mk`, outline and column scripts and
+a clock skew stage of its own; release 1.0's flow files are unchanged. r15's layout of 1.2 equals r14's byte for
+byte (r14 added the skew stage to r13's build, `runs/r14_r1_2_skew.rst`), and sign-off recorded the same figures,
+so the table's figures are r15's.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Die area | at most 2,200,000 um2, 1.5 times as tall as wide | 2,196,440 um2 (1210.56 by 1814.40 um), core 2,490 sites by 476 rows | r14, goal `die_area_um2` |
-| Utilization at floorplan; after routing | | 62.1%; 68.8% | r13, floorplan check; sign-off |
-| Placed density by region (routed) | | north 0.66, tracks 0.54 to 0.67, channels 0.32 to 0.44, strip 0.15 | r13, floorplan check |
-| Equivalence with revision 1.1's synthesis | proved | proved | r14 |
-| Setup, func, slow / fast | slack >= 0 | +0.539 / +1.750 ns | r14 |
-| Hold, func, slow / fast | slack >= 0 | +0.240 / +0.042 ns | r14 |
-| Setup, shift, slow | slack >= 0 | +19.118 ns | r14 |
-| Hold, shift, slow / fast | slack >= 0 | +0.240 / +0.081 ns | r14 |
-| Insertion delay, slow | 2.7 ns | ck_data 2.625, ck_servo 2.530, pclk 2.548 ns | r14, clock report |
-| Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.459, 0.429, 0.373 ns | r14, clock report |
-| Slew, capacitance, fanout | Liberty limits | met | r14 |
-| Recovery and removal, every reset pin | slack >= 0 | 6,570 of 6,600 pins timed without exception in func (8 entry points, 22 tied), none failing, three corners | r14, `make reset-report` |
-| Trim loop; feedforward latency | 8 ck_data; 40 ck_servo + 6 ck_data | 7; 19 ck_servo + 5 ck_data | r14, `make latency-check` |
-| Throughput | 8 samples per ck_data cycle | 8.000 | r14, bench `workload` |
-| SRAM input hold, slow / fast | slack >= 0 | +0.270 / +0.042 ns | r14, `make sram-hold` |
-| Static IR drop | 3% per rail | 0.139% (1.67 mV) | r14, ir |
-| Power on the workload | | 68.9 mW | r14, power |
-| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna | r14 |
-| Bench, gate-level simulation, mutants, coverage | as 1.1 | passed (99.7% lines, 99.2% branches; mutants 29 of 30, 18 of 20) | r14 |
-| Project's checks | as 1.1 | passed: bench runs on the final netlist, scan (eight chains, 6,580 flops), four-state, latency, clock, reset, SRAM hold, floorplan with region densities | r14 |
+| Die area | at most 2,200,000 um2, 1.5 times as tall as wide | 2,196,440 um2 (1210.56 by 1814.40 um), core 2,490 sites by 476 rows | r15, goal `die_area_um2` |
+| Utilization at floorplan; after routing | | 62.1%; 68.9% | r15, floorplan check; sign-off |
+| Placed density by region (routed) | | north 0.66, tracks 0.54 to 0.68, channels 0.34 to 0.44, strip 0.15 | r15, floorplan check |
+| Equivalence with revision 1.1's synthesis | proved | proved | r15 |
+| Setup, func, slow / fast | slack >= 0 | +0.539 / +1.750 ns | r15 |
+| Hold, func, slow / fast | slack >= 0 | +0.240 / +0.042 ns | r15 |
+| Setup, shift, slow | slack >= 0 | +19.118 ns | r15 |
+| Hold, shift, slow / fast | slack >= 0 | +0.240 / +0.081 ns | r15 |
+| Insertion delay, slow | 2.7 ns | ck_data 2.625, ck_servo 2.530, pclk 2.548 ns | r15, clock report |
+| Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.459, 0.429, 0.373 ns | r15, clock report |
+| Slew, capacitance, fanout | Liberty limits | met | r15 |
+| Recovery and removal, every reset pin | slack >= 0 | 6,570 of 6,600 pins timed without exception in func (8 entry points, 22 tied), none failing, three corners | r15, `make reset-report` |
+| Trim loop; feedforward latency | 8 ck_data; 40 ck_servo + 6 ck_data | 7; 19 ck_servo + 5 ck_data | r15, `make latency-check` |
+| Throughput | 8 samples per ck_data cycle | 8.000 | r15, bench `workload` |
+| SRAM input hold, slow / fast | slack >= 0 | +0.270 / +0.042 ns | r15, `make sram-hold` |
+| Static IR drop | 3% per rail | 0.139% (1.67 mV) | r15, ir |
+| Power on the workload | | 68.9 mW | r15, power |
+| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna | r15 |
+| Bench, gate-level simulation, mutants, coverage | as 1.1 | passed (99.7% lines, 99.2% branches; mutants 29 of 30, 18 of 20) | r15 |
+| Project's checks | as 1.1 | passed: bench runs on the final netlist, scan (eight chains, 6,580 flops), four-state, latency, clock, reset, SRAM hold, floorplan with region densities | r15 |
 
 ## State
 
@@ -143,21 +142,25 @@ Closed for revision 1.2: its outline and floorplan, derived from each region's s
 (`flow/r1_2/region_areas.tcl`, `doc/spec.rst`), its configuration and flow (`flow/r1_2/`), placement density chosen
 at global route (r11), the clock skew stage, its sign-off configuration `signoff/dtp_r1_2.toml`, its floorplan check
 with region densities, the DEF comparison of releases 1.0 and 1.1 in `make signoff` (seen to fail on a changed DEF),
+the release run r15 (`runs/r15_release.rst`: the three layouts from a clean checkout, with the table of revision
+1.1 against 1.2 and the worst-path excerpts of the three),
 the worst-path report per clock on sign-off's extraction (`make worst-paths-1.0`, `-1.1`, `-1.2`), the views in
 `build/views/1.2`, and the documents (`doc/spec.rst`, `doc/integration.rst`, `doc/design_review.rst` R13 to R16,
 `doc/verification.rst`). The three untraced logic cells of the 1.1 record are explained in
 `runs/r09_r1_1_eco.rst`: logic cells are counted in the synthesized netlist, and 1.1's synthesis has 28 more.
 
-Open for revision 1.2:
+Open for release 1.2:
 
-- one `make signoff` of all three layouts from a clean checkout, with the clock skew stage, has not been run; r13
-  ran the three from clean before the stage existed, and r14 added the stage on r13's build;
-- `make signoff` lets at most two sign-off runs go at once since r13 ran out of memory, which has not been timed
-  from a clean checkout yet (r13 took 160 minutes with three at once).
+- its floorplan check and SRAM column script (`flow/r1_2/check_floorplan.tcl`, `flow/r1_2/macros.tcl`) are copies
+  with changes of the release's, since release 1.0's flow files stay unchanged;
+- its project checks, run with the flow folder set to revision 1.2's, print make warnings about overridden recipes
+  (no rule runs twice);
+- release 1.2's own DEF comparison (`runs/r15_def.sha256`, in `make signoff` since commit 21a1ea7)
+  was seen to pass on r15's build and to fail on a changed DEF, but has not been part of a whole `make signoff`.
 
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
-the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10 and r13) and as revision 1.1 (r10, again in r13).
-Revision 1.2 passed sign-off and every project check in r14, on r13's build with its skew stage added.
+the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13 and r15), as revision 1.1 (r10, again in r13 and r15)
+and as release 1.2 (r15, commit 4f026d1).
 
 ## Use
 
@@ -183,8 +186,8 @@ r1_2-floorplan`, `r1_2-place`, `r1_2-cts`, `r1_2-grt`, `r1_2-route`, `r1_2-eco` 
 `build/r1_2`; `make views` for the hand-off views of the three revisions (GDS, LEF, Liberty for each corner,
 netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the three layouts, side by side
 (`signoff-1.0`, `signoff-1.1`, `signoff-1.2`), each followed by the worst-path report and the project's checks on
-its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`), with the DEF comparison of releases 1.0 and 1.1
-(`make def-check`); `make scan-check`, `x-check`,
+its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`), with the DEF comparison of releases 1.0, 1.1 (r10) and 1.2
+(r15) (`make def-check`); `make scan-check`, `x-check`,
 `latency-check`, `bench-netlist`, `reset-report`, `clock-report`, `sram-hold`; `make negative-checks`, which runs
 each of those checks on a bad input; and `make timing-3_place` for the slow corner timing of a stage. Builds go to
 `build/`.
