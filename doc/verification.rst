@@ -374,6 +374,11 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
    * - ``make clock-report``
      - ``sg13g2_dlygate4sd3_1`` inserted ahead of the clock pin of ``read_data_q[9]`` in track 0 (``clock_skew``)
      - ``ck_data ck_data insertion delay 2.912 (limit 2.7), skew 0.913 (limit 0.5) FAIL`` at the slow corner
+   * - ``make clock-report``
+     - The functional SDC with a clock slew limit of 0.05 ns on ck_data
+       (``set_max_transition 0.05 -clock_path``, ``clock_slew``)
+     - ``ck_data: 7160 clock tree pins, worst slew 0.245, 3759 over the limit of 0.050`` at the slow corner, then
+       ``clock report: FAIL, 1 limits missed``
    * - ``make reset-report``
      - The functional SDC without the ``set_max_delay`` of ``por_n`` and ``retune_req`` (``reset_max_delay``)
      - ``reset: fail u_ctrl/u_data_por_sync/meta_q$_DFF_PN0_/RESET_B: no set_max_delay from por_n or retune_req``
@@ -405,8 +410,11 @@ the case folders gained links to ``eco`` and ``runs``, which the make files now 
 data side (5 of 6) and in the trim loop (7 of 8) and the latency check compared its counts only with the limits.
 The check now also compares each count with the design's, and the table shows it after that change.
 
-The clock slew part of the clock report has not been seen to fail. Neither SDC sets a clock slew limit, so the
-report prints ``the SDC sets no clock slew limit`` for each domain and goes on.
+Neither SDC sets a clock slew limit, so on the project's constraints the clock slew part of the clock report
+prints ``the SDC sets no clock slew limit`` for each domain and goes on; the Liberty limits on the tree's pins are
+sign-off's. The ``clock_slew`` case, added after that full run, gives the functional SDC a limit and was run alone
+(``tests/negative/run.sh clock_slew``, 2 minutes) on release 1.0's layout of the development build, whose
+``7_eco.def`` equals r10's: it failed as expected, so the slew part judges a limit when an SDC sets one.
 
 Revision 1.1
 ------------

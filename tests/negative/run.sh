@@ -7,8 +7,8 @@ results=${NEGATIVE_RESULTS:-$root/build/flow/results/ihp-sg13g2/dtp/base}
 logs=${NEGATIVE_LOGS:-$root/build/flow/logs/ihp-sg13g2/dtp/base}
 chains=${NEGATIVE_CHAINS:-$root/build/flow/reports/ihp-sg13g2/dtp/base/scan_chains.txt}
 threads=${NEGATIVE_THREADS:-3}
-cases=(scan_swap xcheck_reset latency_one_stage latency_two_stages clock_skew reset_max_delay reset_input_delay
-  sram_clock floorplan_sram ci_sdc_object ci_input_delay def_changed)
+cases=(scan_swap xcheck_reset latency_one_stage latency_two_stages clock_skew clock_slew reset_max_delay
+  reset_input_delay sram_clock floorplan_sram ci_sdc_object ci_input_delay def_changed)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -103,6 +103,12 @@ build_and_run() {
         EDIT_CELL=sg13g2_dlygate4sd3_1 || return 1
       expect='^ck_\w+ +ck_data +insertion delay .*skew [0-9.]+ \(limit 0\.5\) FAIL'
       run_make clock-report REPORT_DB="$work/$case/dtp.odb" $report
+      ;;
+    clock_slew)
+      tree "$case" constraints
+      echo 'set_max_transition 0.05 -clock_path [get_clocks ck_data]' >> "$work/$case/constraints/dtp_func.sdc"
+      expect='^ck_data: [0-9]+ clock tree pins, worst slew [0-9.]+, [1-9][0-9]* over the limit of 0\.050$'
+      run_make clock-report REPORT_DB="$results/6_final.odb" $report
       ;;
     reset_max_delay)
       tree "$case" constraints

@@ -111,7 +111,8 @@ loop's working range, derived in the spec and covered by fixed-seed closed-loop 
 channels; the constraints of both modes; the flow to GDS with the SRAM column, pins, grid, eight scan chains with
 their port buffers, 260 spare cells and an ECO stage on the routed database (`make eco`), with wire estimates at
 sign-off's corners; the scan shift, four-state, latency, clock, reset and SRAM hold checks, each seen to fail on a
-bad input (`make negative-checks`, `doc/verification.rst`); the hand-off views (`make views`); the integration
+bad input (`make negative-checks`, `doc/verification.rst`; the clock report's slew part, which finds no clock slew
+limit in the project's SDC, on an SDC that sets one, case `clock_slew`); the hand-off views (`make views`); the integration
 guide with release 1.0's figures from r08.
 
 Closed for revision 1.1: the patches (`eco/r1_1/`), the comparison of the two synthesized
@@ -128,7 +129,6 @@ Open:
   tried and not found;
 - two control mutants survive (the buffer write enable stuck at 1, and the request answer flag in `dtp_regs`); no
   input within the interface rules was found that shows either;
-- the clock report's slew part has never failed, since neither SDC sets a clock slew limit;
 - the four-state check counts `det_valid` beats over the whole run, so a track left disabled after its second
   `por_n` would pass it (the reset run covers that case).
 
