@@ -305,7 +305,8 @@ simulation verdict.
        functional mode, ``scan_out`` are never X or Z for longer than 1 ps, through configuration, servo frames,
        ADC traffic, a ``retune_req`` and a second ``por_n`` in mid-traffic.
      - Each unknown output is printed with its time. A run that shows no ``det_valid``, ``pos_valid`` or
-       ``pslverr`` fails as well.
+       ``pslverr`` fails as well, and so does one in which any track gives no ``det_valid``, or the servo side no
+       ``pos_valid``, after the second ``por_n``.
    * - ``make latency-check`` (``LATENCY_NETLIST``, the RTL when empty)
      - The trim loop latency is at most 8 ck_data cycles. The feedforward latency is at most 40 ck_servo cycles
        up to the bank select toggle and at most 6 ck_data cycles from it to the phase of every track.
@@ -320,6 +321,17 @@ reproduces flops behind a clock tree poorly, so the shift is not simulated there
 
 The four-state check runs in Icarus from the all-X start, with the kit's cell and SRAM models. The clocks run with
 ``por_n`` high for about 100 ns before it asserts for at least 100 ns, and every input is driven from time 0.
+
+The kit's flip-flop models switch ``Q`` in the clock's own time step, so in a zero-delay netlist a flop deep in the
+clock tree can take the value that a flop early in the tree has just launched. On release 1.0's final netlist of run
+r15 that made the four-state run diverge from the RTL: the second ``pos_valid`` came 1.28 us later than on the RTL,
+none came after the second ``por_n`` (nor in a run 16 us longer), and the run counted 16,621 ``det_valid`` beats
+against the RTL's 21,121. The same netlist and testbench in Verilator, with cell models written by Yosys from the
+Liberty, followed the RTL (fits at 11.25, 19.65 and 39.59 us). The check therefore simulates a copy of a netlist in
+which each flip-flop's ``Q`` net is driven by a continuous assignment 10 ps after the flop
+(``tests/xcheck/xcheck.py``; it stops if the ``Q`` pins it reads differ from those in the netlist). With it, release
+1.0's final netlist gives the RTL's 21,121 beats and 571 per track after the second ``por_n``, and revision 1.1's
+and 1.2's final netlists of r15 give 21,375 and 594 per track; the RTL runs unchanged.
 
 Both latencies are measured at the ports, so the same testbench runs on the RTL and on netlists. For the trim loop,
 eight closed loops run at an increment of exactly 1.0, where every track releases in every cycle. Each track's
@@ -365,6 +377,10 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
    * - ``make x-check``
      - ``RESET_B`` of the ``pready`` flop of ``u_regs`` tied to 1 (``xcheck_reset``)
      - ``x-check: FAIL on .../dtp.v: 1 unknown control outputs from 106.001 ns`` (``pready=x``)
+   * - ``make x-check``
+     - ``RESET_B`` of track 7's ``out_valid`` flop tied to 0, so that the track never raises ``det_valid``
+       (``xcheck_silent``)
+     - ``x-check: FAIL on .../dtp.v: after the second por_n, no det_valid on track 7``
    * - ``make latency-check``
      - The RTL with one ck_data register stage between ``u_mailbox`` and the tracks (``latency_one_stage``)
      - ``latency-check: FAIL on .../dtp.sv: data side 6 cycles, the spec gives 5``
@@ -414,7 +430,9 @@ Neither SDC sets a clock slew limit, so on the project's constraints the clock s
 prints ``the SDC sets no clock slew limit`` for each domain and goes on; the Liberty limits on the tree's pins are
 sign-off's. The ``clock_slew`` case, added after that full run, gives the functional SDC a limit and was run alone
 (``tests/negative/run.sh clock_slew``, 2 minutes) on release 1.0's layout of the development build, whose
-``7_eco.def`` equals r10's: it failed as expected, so the slew part judges a limit when an SDC sets one.
+``7_eco.def`` equals r10's: it failed as expected, so the slew part judges a limit when an SDC sets one. The ``xcheck_silent`` case was added
+in the same way and run alone with ``xcheck_reset`` on that layout, after the four-state check gained its ``Q``
+delays; both failed as expected, ``xcheck_reset`` with the line of the table.
 
 Revision 1.1
 ------------
@@ -469,8 +487,10 @@ if any differs. With one spare buffer moved by one site in a copy of the stage, 
 spare_buf_0 differs from release 1.0``. It also stops on an antenna miss, since no diode may be added, which an
 earlier version of the stage met (``runs/r09_r1_1_eco.rst``). Sign-off's frozen check judges the same independently.
 
-The four-state check counts ``det_valid`` beats over the whole run, so a track left disabled after its second
-``por_n`` would not be noticed there. The reset run's own checks cover that case.
+The four-state check counted ``det_valid`` beats over the whole run, so a track left disabled after its second
+``por_n`` passed it: release 1.0's final netlist with track 7's ``out_valid`` flop held in reset passed the earlier
+check (14,564 beats in all, simulated without the ``Q`` delays) and fails the current one, which counts each track's beats after the second ``por_n``
+(case ``xcheck_silent``).
 
 Revision 1.2
 ------------

@@ -7,7 +7,7 @@ results=${NEGATIVE_RESULTS:-$root/build/flow/results/ihp-sg13g2/dtp/base}
 logs=${NEGATIVE_LOGS:-$root/build/flow/logs/ihp-sg13g2/dtp/base}
 chains=${NEGATIVE_CHAINS:-$root/build/flow/reports/ihp-sg13g2/dtp/base/scan_chains.txt}
 threads=${NEGATIVE_THREADS:-3}
-cases=(scan_swap xcheck_reset latency_one_stage latency_two_stages clock_skew clock_slew reset_max_delay
+cases=(scan_swap xcheck_reset xcheck_silent latency_one_stage latency_two_stages clock_skew clock_slew reset_max_delay
   reset_input_delay sram_clock floorplan_sram ci_sdc_object ci_input_delay def_changed)
 if [ $# -gt 0 ]; then
   cases=("$@")
@@ -87,6 +87,14 @@ build_and_run() {
       python3 tests/negative/edit_netlist.py "$netlist" "$work/$case/dtp.v" \
         --tie 'u_regs/pready$_DFFE_PN0P_' RESET_B 1 >> "$work/$case.log" || return 1
       expect='^x-check: FAIL on .*: [0-9]+ unknown control outputs'
+      run_make x-check XCHECK_NETLIST="$work/$case/dtp.v"
+      ;;
+    xcheck_silent)
+      tree "$case"
+      netlist=$(final_netlist) || return 1
+      python3 tests/negative/edit_netlist.py "$netlist" "$work/$case/dtp.v" \
+        --tie 'g_track[7].u_track/u_interp/out_valid$_DFF_PN0_' RESET_B 0 >> "$work/$case.log" || return 1
+      expect='^x-check: FAIL on .*: after the second por_n, no det_valid on track 7$'
       run_make x-check XCHECK_NETLIST="$work/$case/dtp.v"
       ;;
     latency_one_stage | latency_two_stages)

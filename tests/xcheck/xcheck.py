@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import os
 import shutil
 import subprocess
@@ -26,6 +27,40 @@ def kit_models():
             kit / "sg13g2_sram" / "verilog" / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 
+# The kit's flip-flop models switch Q in the same time step as their clock, through gates, so in a netlist whose
+# leaves sit at different depths of the clock tree a flop late in the tree can take the value that a flop early in
+# it has just launched. The simulation copy of a netlist therefore drives each flop's Q net through a continuous
+# assignment 10 ps after the flop: every leaf has seen its edge by then, as in the layout, where hold is met.
+Q_PIN = re.compile(r"\.Q\((\s*\\\S+\s+|[^()]*)\)")
+FLOP = re.compile(r"^\s*sg13g2_s?dfrbpq?_\d+\s", re.MULTILINE)
+
+
+def delayed_copy(netlist, copy):
+    text = netlist.read_text()
+    flops = len(FLOP.findall(text))
+    pins = text.count(".Q(")
+    nets = []
+
+    def reroute(match):
+        net = match.group(1).strip()
+        if not net:
+            return match.group(0)
+        nets.append(net)
+        return f".Q(xcheck_q{len(nets) - 1})"
+
+    text = Q_PIN.sub(reroute, text)
+    if not 0 < len(nets) == pins <= flops or text.count("\nendmodule") != 1:
+        raise CannotRun(f"{netlist}: {flops} flip-flops, {pins} Q pins, {len(nets)} Q nets read, or not one module")
+    header = text.find(");\n", text.find("module ")) + 3
+    if header < 3:
+        raise CannotRun(f"{netlist}: no module header")
+    wires = "".join(f"  wire xcheck_q{index};\n" for index in range(len(nets)))
+    assigns = "".join(f"  assign #0.01 {net} = xcheck_q{index};\n" for index, net in enumerate(nets))
+    text = text[:header] + wires + text[header:].replace("\nendmodule", "\n" + assigns + "endmodule")
+    copy.write_text("`timescale 1ns / 1ps\n" + text)
+    return len(nets)
+
+
 def main():
     parser = argparse.ArgumentParser(description="four-state check of the control outputs after por_n")
     parser.add_argument("--netlist", type=Path, help="a netlist of dtp; the RTL of design.json without it")
@@ -37,8 +72,13 @@ def main():
         for tool in ("iverilog", "vvp"):
             if shutil.which(tool) is None:
                 raise CannotRun(f"{tool} not found")
+        args.work.mkdir(parents=True, exist_ok=True)
         if args.netlist:
-            design = [args.netlist]
+            if not args.netlist.is_file():
+                raise CannotRun(f"{args.netlist} not found")
+            design = [args.work / "netlist_q_delayed.v"]
+            nets = delayed_copy(args.netlist, design[0])
+            print(f"x-check: {nets} flip-flop outputs of {args.netlist} switch 10 ps after their clock")
         else:
             design = [ROOT / name for name in json.loads((ROOT / "design.json").read_text())["files"]]
         sources = kit_models() + design + [HERE / "xcheck_tb.sv"]
@@ -46,7 +86,6 @@ def main():
             if not path.is_file():
                 raise CannotRun(f"{path} not found")
 
-        args.work.mkdir(parents=True, exist_ok=True)
         image = args.work / "xcheck.vvp"
         if image.exists():
             image.unlink()

@@ -136,6 +136,23 @@ module xcheck_tb;
     if (watching && pos_valid === 1'b1)
       fits++;
 
+  // each track's beats and the fits after the second por_n, so that a track that stays silent fails the run
+  int por_releases = 0;
+  int late_beats [8];
+  int late_fits = 0;
+
+  always @(posedge por_n)
+    por_releases++;
+
+  always @(posedge ck_data)
+    if (watching && por_releases >= 2)
+      for (int k = 0; k < 8; k++)
+        late_beats[k] += det_valid[k] === 1'b1;
+
+  always @(posedge ck_servo)
+    if (watching && por_releases >= 2 && pos_valid === 1'b1)
+      late_fits++;
+
   // adc: a sample in every cycle once armed
   bit adc_on = 0;
 
@@ -236,6 +253,8 @@ module xcheck_tb;
   initial begin
     logic [31:0] data;
     int limit_us;
+    string late;
+    string silent;
 
     if (!$value$plusargs("limit_us=%d", limit_us))
       limit_us = 40;
@@ -277,12 +296,24 @@ module xcheck_tb;
 
     $display("det_valid beats %0d, pos_valid pulses %0d, apb responses %0d (%0d errors)", valid_beats, fits,
              responses, errors_seen);
+    late = "";
+    silent = "";
+    for (int k = 0; k < 8; k++) begin
+      late = {late, $sformatf(" %0d", late_beats[k])};
+      if (late_beats[k] == 0)
+        silent = {silent, $sformatf(" %0d", k)};
+    end
+    $display("det_valid beats after the second por_n, tracks 0 to 7:%s; pos_valid pulses %0d", late, late_fits);
     if (unknown_events > 0 && unknown_now)
       $display("XCHECK FAIL: %0d unknown control outputs from %0.3f ns to the end", unknown_events, first_unknown);
     else if (unknown_events > 0)
       $display("XCHECK FAIL: %0d unknown control outputs from %0.3f ns", unknown_events, first_unknown);
     else if (valid_beats == 0 || fits == 0 || errors_seen == 0)
       $display("XCHECK FAIL: the run did not reach every output");
+    else if (silent != "")
+      $display("XCHECK FAIL: after the second por_n, no det_valid on track%s", silent);
+    else if (late_fits == 0)
+      $display("XCHECK FAIL: after the second por_n, no pos_valid");
     else
       $display("XCHECK PASS");
     $finish;

@@ -112,7 +112,8 @@ channels; the constraints of both modes; the flow to GDS with the SRAM column, p
 their port buffers, 260 spare cells and an ECO stage on the routed database (`make eco`), with wire estimates at
 sign-off's corners; the scan shift, four-state, latency, clock, reset and SRAM hold checks, each seen to fail on a
 bad input (`make negative-checks`, `doc/verification.rst`; the clock report's slew part, which finds no clock slew
-limit in the project's SDC, on an SDC that sets one, case `clock_slew`); the hand-off views (`make views`); the integration
+limit in the project's SDC, on an SDC that sets one, case `clock_slew`; the four-state check's count of each track's `det_valid` after the
+second `por_n`, case `xcheck_silent`); the hand-off views (`make views`); the integration
 guide with release 1.0's figures from r08.
 
 Closed for revision 1.1: the patches (`eco/r1_1/`), the comparison of the two synthesized
@@ -129,8 +130,6 @@ Open:
   tried and not found;
 - two control mutants survive (the buffer write enable stuck at 1, and the request answer flag in `dtp_regs`); no
   input within the interface rules was found that shows either;
-- the four-state check counts `det_valid` beats over the whole run, so a track left disabled after its second
-  `por_n` would pass it (the reset run covers that case).
 
 The worst-path excerpts of r08 read sign-off's reports, which keep five paths a group. The project's own report
 per path group (`make worst-paths-1.0`) searched every endpoint of the ck_servo group on r10's layout and found the
@@ -160,7 +159,11 @@ Open for release 1.2:
 
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
 the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13 and r15), as revision 1.1 (r10, again in r13 and r15)
-and as release 1.2 (r15, commit 4f026d1).
+and as release 1.2 (r15, commit 4f026d1). Later commits add checks only: the DEF comparison of release 1.2, the
+negative case `clock_slew`, and a four-state check that counts each track's `det_valid` after the second `por_n`
+and simulates netlists with each flip-flop's `Q` 10 ps after its clock (without that delay, Icarus let release
+1.0's final netlist diverge from the RTL; `doc/verification.rst`). That check passed on r15's three final netlists,
+run by hand; a whole `make signoff` with it has not been run.
 
 ## Use
 
