@@ -138,3 +138,18 @@ slow, typical and fast, each written in a session of its own, netlist, SPEF, SDC
 
 The 1.2 sign-off ran beside 1.0's and then 1.1's. At the one reading of memory taken during the run, with two
 sign-off runs going, 26 of the machine's 47 GB were in use.
+
+After this run
+--------------
+
+Later commits changed checks only, and were run by hand on this run's build: the DEF comparison of revision 1.2
+(``make def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r15_def.sha256``: ``8_eco.def: OK``), and the four-state check
+with each track's ``det_valid`` counted after the second ``por_n`` and flip-flop outputs 10 ps after the clock
+(``doc/verification.rst``), which passed on the three final netlists::
+
+    1.0  det_valid beats 21121, after the second por_n 571 on each track, pos_valid 3 (1 after)
+    1.1  det_valid beats 21375, after the second por_n 594 on each track, pos_valid 3 (1 after)
+    1.2  det_valid beats 21375, after the second por_n 594 on each track, pos_valid 3 (1 after)
+
+In this run the earlier four-state check, without the ``Q`` delays, had passed on all three, with 16,621 beats on
+1.0's netlist and 21,375 and 21,446 on the other two.
