@@ -359,7 +359,7 @@ Each check that the project writes has been run on one bad input, made from the 
 target, from a folder that links the repository so that the logs and work folders of the check stay there. A case
 passes only when the target exits non-zero and the check prints its expected line, and a check that cannot run
 counts as a miss. The script exits with 1 on any miss. It is run by hand as ``make negative-checks`` or
-``tests/negative/run.sh [case ...]``, takes about 50 minutes with 3 threads (``NEGATIVE_THREADS``) and is not part
+``tests/negative/run.sh [case ...]``, took 22 minutes with 3 threads (``NEGATIVE_THREADS``) and is not part
 of CI. The netlist cases use the netlist written from ``6_final.odb``, and the layout cases pass the database by its
 path with ``REPORT_SPEF`` set to ``6_final.spef``. The floorplan and CI cases copy the databases into their folder and
 name them to make with ``-o``, so that no flow step runs and none can write to the layout.
@@ -421,18 +421,16 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - Release 1.0's ``7_eco.def`` with one placement coordinate changed by one digit (``def_changed``)
      - ``build/flow/results/ihp-sg13g2/dtp/base/7_eco.def: FAILED``
 
-Every case fails as expected. The table gives the lines of the last full run, on release 1.0's layout of r08, after
-the case folders gained links to ``eco`` and ``runs``, which the make files now include and read. The one-stage case first passed, since the design has one cycle of margin on the
-data side (5 of 6) and in the trim loop (7 of 8) and the latency check compared its counts only with the limits.
-The check now also compares each count with the design's, and the table shows it after that change.
+Every case fails as expected. The table gives the lines of the last full run: ``make negative-checks`` at commit
+b0bc95f, all 15 cases, on release 1.0's layout of the development build, whose ``7_eco.def`` equals r10's (and so
+r08's layout), in 22 minutes with 3 threads. The one-stage case first passed, since the design has one cycle of
+margin on the data side (5 of 6) and in the trim loop (7 of 8) and the latency check compared its counts only with
+the limits. The check now also compares each count with the design's, and the table shows it after that change.
 
 Neither SDC sets a clock slew limit, so on the project's constraints the clock slew part of the clock report
 prints ``the SDC sets no clock slew limit`` for each domain and goes on; the Liberty limits on the tree's pins are
-sign-off's. The ``clock_slew`` case, added after that full run, gives the functional SDC a limit and was run alone
-(``tests/negative/run.sh clock_slew``, 2 minutes) on release 1.0's layout of the development build, whose
-``7_eco.def`` equals r10's: it failed as expected, so the slew part judges a limit when an SDC sets one. The ``xcheck_silent`` case was added
-in the same way and run alone with ``xcheck_reset`` on that layout, after the four-state check gained its ``Q``
-delays; both failed as expected, ``xcheck_reset`` with the line of the table.
+sign-off's. The ``clock_slew`` case gives the functional SDC a limit, and the report failed on it, so the slew part
+judges a limit when an SDC sets one.
 
 Revision 1.1
 ------------

@@ -180,7 +180,7 @@ applies the revision 1.1 patches and runs `signoff run signoff/dtp_r1_1.toml --o
 release 1.0's and revision 1.2's flows through global placement side by side, each with the constraint, macro,
 supply, floorplan and scan checks and `signoff run --early` on its placed database, and runs
 `signoff run signoff/dtp_r1_2.toml --only lock,design`. It needs `patch`, which `.ci/run` installs if it is
-missing. It took 15 minutes in a clean clone at commit 9062af8 (17.5 at 82fabe1, beside other runs).
+missing. It took 17.4 minutes in a clean clone at commit b0bc95f, beside the negative run (15 at 9062af8).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`; `make eco` for release 1.0's ECO stage
 on the routed database; `make r1_1-src`, `r1_1-synth`, `r1_1-cones` and `eco-r1_1` for revision 1.1's patched
