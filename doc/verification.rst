@@ -518,7 +518,8 @@ r10 in ``runs/r10_def.sha256`` (``make def-check``), since both must be rebuilt 
 The check is the ``def_changed`` case of the table above; both passed in r13 and in the release run r15. Since
 release 1.2, ``make signoff`` also compares revision 1.2's ``8_eco.def`` with run r15's sum in
 ``runs/r15_def.sha256``, with the same target; that was seen to pass on r15's build and to fail on a copy of the DEF
-with one line added, run by hand, and is not a case of ``make negative-checks``.
+with one line added, run by hand, and is not a case of ``make negative-checks``. It passed inside ``make signoff``
+in run r16.
 
 ``make worst-paths-1.0`` (and ``-1.1``, ``-1.2``) reports the worst path of every path group, setup at slow and
 hold at fast in both modes, from sign-off's extraction of the final layout, since sign-off's own reports keep five

@@ -142,7 +142,8 @@ sign-off runs going, 26 of the machine's 47 GB were in use.
 After this run
 --------------
 
-Later commits changed checks only, and were run by hand on this run's build: the DEF comparison of revision 1.2
+Later commits changed checks only. They were run by hand on this run's build, and then inside ``make signoff`` in
+run r16 (commit c46f2b9, on this build): the DEF comparison of revision 1.2
 (``make def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r15_def.sha256``: ``8_eco.def: OK``), and the four-state check
 with each track's ``det_valid`` counted after the second ``por_n`` and flip-flop outputs 10 ps after the clock
 (``doc/verification.rst``), which passed on the three final netlists::

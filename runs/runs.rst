@@ -153,3 +153,13 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,020,500 (1.0), 1,021,732 (1.2)
+   * - :doc:`r16_signoff_checks`
+     - c46f2b9
+     - make signoff on r15's build with the checks added after it (1.2 DEF comparison, four-state check per track):
+       SIGNOFF PASS for all three, every project check passed
+     - +0.378 (1.0), +0.379 (1.1), +0.539 (1.2)
+     - 0
+     - +0.030 / +0.030 / +0.042 func
+     - 0 (global route)
+     - 0
+     - 

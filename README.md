@@ -154,16 +154,18 @@ Open for release 1.2:
   with changes of the release's, since release 1.0's flow files stay unchanged;
 - its project checks, run with the flow folder set to revision 1.2's, print make warnings about overridden recipes
   (no rule runs twice);
-- release 1.2's own DEF comparison (`runs/r15_def.sha256`, in `make signoff` since commit 21a1ea7)
-  was seen to pass on r15's build and to fail on a changed DEF, but has not been part of a whole `make signoff`.
+- release 1.2's own DEF comparison (`runs/r15_def.sha256`, in `make signoff` since commit 21a1ea7) passed in r16
+  and was seen to fail on a changed DEF by hand; it is not a case of `make negative-checks`, and no clean-checkout
+  `make signoff` has run it yet.
 
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
 the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13 and r15), as revision 1.1 (r10, again in r13 and r15)
 and as release 1.2 (r15, commit 4f026d1). Later commits add checks only: the DEF comparison of release 1.2, the
 negative case `clock_slew`, and a four-state check that counts each track's `det_valid` after the second `por_n`
 and simulates netlists with each flip-flop's `Q` 10 ps after its clock (without that delay, Icarus let release
-1.0's final netlist diverge from the RTL; `doc/verification.rst`). That check passed on r15's three final netlists,
-run by hand; a whole `make signoff` with it has not been run.
+1.0's final netlist diverge from the RTL; `doc/verification.rst`). Run r16 (`make signoff` at commit c46f2b9 on
+r15's build, no flow stage rerun) gave SIGNOFF PASS for the three layouts again, with the three DEF comparisons
+and every project check, the new four-state check among them, passing.
 
 ## Use
 
