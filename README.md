@@ -129,7 +129,7 @@ Open:
   when the correction sum is exactly 16380 to 16382, which no stream holds; a stimulus that sits on that value was
   tried and not found;
 - two control mutants survive (the buffer write enable stuck at 1, and the request answer flag in `dtp_regs`); no
-  input within the interface rules was found that shows either;
+  input within the interface rules was found that shows either.
 
 The worst-path excerpts of r08 read sign-off's reports, which keep five paths a group. The project's own report
 per path group (`make worst-paths-1.0`) searched every endpoint of the ck_servo group on r10's layout and found the
