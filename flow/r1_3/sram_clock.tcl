@@ -98,98 +98,160 @@ proc earliest_capture {clocks} {
   return [tcl::mathfunc::min {*}[lmap pin $clocks {get_property $pin arrival_max_rise}]]
 }
 
-# Candidates are ranked by the lead of their driver's output over the earliest capture flop, and the first whose
-# lead stays positive once the pins and their wire are on it is kept, within the fanout limit of 8.
+# Each SRAM can hang directly on a candidate net or behind a buffer of its own on it.
+# Routing moved the leads by up to 0.05 ns from the placement estimate (runs/r18): B_CLK behind such a buffer came
+# about 0.025 ns later, so that is taken off a buffered lead before it is judged. The lead must stay positive
+# for the read and small enough that the SRAM does not become its clock's earliest leaf, so the choice aims at
+# the middle of that window.
+set ::sram_lead_target 0.04
+set ::sram_buffer_drift 0.025
+set ::sram_tries_max 100
+set ::sram_buffers {sg13g2_buf_16 sg13g2_buf_8}
+
+# A whole estimate takes about five seconds at this size, so a trial estimates only the nets that it changed.
+proc sram_lead {pins clocks {whole 0}} {
+  if {$whole} {
+    estimate_parasitics -placement
+  } else {
+    set net [get_nets -of_objects [lindex $pins 1]]
+    ::est::estimate_parasitic_net $net
+    set buffer [get_cells -of_objects [net_driver $net]]
+    if {[string match sramclk_buf* [get_full_name $buffer]]} {
+      ::est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    }
+  }
+  return [expr {[earliest_capture $clocks] - [get_property [lindex $pins 1] arrival_max_rise]}]
+}
+
+# candidate nets: the capture flops' leaf nets and up to two levels above, with the estimate of each one's lead
+proc sram_candidates {clocks} {
+  set earliest [earliest_capture $clocks]
+  set level [lsort -unique [get_nets -of_objects $clocks]]
+  set candidates {}
+  for {set depth 0} {$depth < 3 && [llength $level]} {incr depth} {
+    set above {}
+    foreach net $level {
+      set driver [net_driver $net]
+      if {[llength $driver] == 1} {
+        lappend candidates [list [expr {$earliest - [get_property $driver arrival_max_rise]}] $net           [llength [net_loads $net]]]
+      }
+      set buffer [driving_buffer $net]
+      if {$buffer ne ""} {
+        lappend above [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+      }
+    }
+    set level [lsort -unique $above]
+  }
+  return $candidates
+}
+
+# configurations in the order of their estimated distance from the target; a buffer with its wire cost 0.09 to
+# 0.12 ns in r18
+proc sram_configurations {candidates} {
+  set configurations {}
+  foreach candidate $candidates {
+    lassign $candidate estimate net loads
+    if {$loads + 2 <= 8 && $estimate >= 0} {
+      lappend configurations [list [expr {abs($estimate - $::sram_lead_target)}] $net direct 0.0]
+    }
+    if {$loads + 1 <= 8 && $estimate >= 0.08} {
+      foreach master $::sram_buffers {
+        foreach place {0.0} {
+          lappend configurations [list [expr {abs($estimate - 0.1 - $::sram_buffer_drift - $::sram_lead_target)}] \
+            $net $master $place]
+        }
+      }
+    }
+  }
+  return [lsort -real -index 0 $configurations]
+}
+
+# A trial buffer is made by hand, since insert_buffer stopped on the estimate's state here (EST-0104). It stands
+# at the B_CLK pin, where the legaliser moves it least. Weaker buffers, or one at the net's driver or half way,
+# moved the lead by up to 0.05 ns once legalised, so only the two strongest are tried, at the pin.
+set ::sram_serial 0
+
+proc sram_apply {net how place pins} {
+  if {$how eq "direct"} {
+    foreach pin $pins {
+      connect_pin $net $pin
+    }
+    return ""
+  }
+  set name sramclk_buf_[incr ::sram_serial]
+  set output [make_net sramclk_net_$::sram_serial]
+  make_instance $name [lindex [get_lib_cells */$how] 0]
+  set buffer [get_cells $name]
+  connect_pin $net [get_pins -of_objects $buffer -filter "direction == input"]
+  connect_pin $output [get_pins -of_objects $buffer -filter "direction == output"]
+  foreach pin $pins {
+    connect_pin $output $pin
+  }
+  lassign [[sta::sta_to_db_pin [lindex $pins 1]] getAvgXY] found pin_x pin_y
+  lassign [[sta::sta_to_db_pin [net_driver $net]] getAvgXY] found driver_x driver_y
+  set x [expr {round($pin_x + $place * ($driver_x - $pin_x))}]
+  set y [expr {round($pin_y + $place * ($driver_y - $pin_y))}]
+  set instance [[ord::get_db_block] findInst $name]
+  $instance setLocation $x $y
+  $instance setPlacementStatus PLACED
+  return $buffer
+}
+
+proc sram_undo {net buffer pins} {
+  foreach pin $pins {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+  }
+  if {$buffer ne ""} {
+    set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    delete_instance $buffer
+    delete_net $output
+  }
+  ::est::estimate_parasitic_net $net
+}
+
+# Trials estimate only the nets that they change, which can differ from a whole estimate by tens of
+# picoseconds where the wire is long, so the three best are measured again on a whole estimate.
 proc sram_clock_attach {} {
   dict for {track cell} [sram_cells] {
     set clocks [capture_clocks $cell]
-    set earliest [earliest_capture $clocks]
-    set level [lsort -unique [get_nets -of_objects $clocks]]
-    set candidates {}
-    for {set depth 0} {$depth < 3 && [llength $level]} {incr depth} {
-      set above {}
-      foreach net $level {
-        set driver [net_driver $net]
-        if {[llength [net_loads $net]] + 2 <= 8 && [llength $driver] == 1} {
-          lappend candidates [list [expr {$earliest - [get_property $driver arrival_max_rise]}] $net]
-        }
-        set buffer [driving_buffer $net]
-        if {$buffer ne ""} {
-          lappend above [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
-        }
-      }
-      set level [lsort -unique $above]
-    }
-    if {![llength $candidates]} {
+    set pins [list [sram_pin $cell A_CLK] [sram_pin $cell B_CLK]]
+    set configurations [sram_configurations [sram_candidates $clocks]]
+    if {![llength $configurations]} {
       error "sram clock: no net within the fanout limit for track $track"
     }
-    set pins [list [sram_pin $cell A_CLK] [sram_pin $cell B_CLK]]
-    set chosen ""
-    set tried 0
-    foreach candidate [lsort -real -index 0 $candidates] {
-      lassign $candidate estimate net
-      if {$estimate < 0} {
-        continue
-      }
-      foreach pin $pins {
-        connect_pin $net $pin
-      }
-      estimate_parasitics -placement
-      incr tried
-      set lead [expr {[earliest_capture $clocks] - [get_property [lindex $pins 1] arrival_max_rise]}]
-      if {$lead >= 0} {
-        set chosen $net
-        break
-      }
-      foreach pin $pins {
-        disconnect_pin $net $pin
+    set results {}
+    foreach configuration [lrange $configurations 0 [expr {$::sram_tries_max - 1}]] {
+      lassign $configuration distance net how place
+      set buffer [sram_apply $net $how $place $pins]
+      set judged [sram_judged $how [sram_lead $pins $clocks]]
+      sram_undo $net $buffer $pins
+      if {$judged >= 0} {
+        lappend results [list [expr {abs($judged - $::sram_lead_target)}] $net $how $place]
       }
     }
-    if {$chosen eq ""} {
-      set chosen [lindex [lsort -real -index 0 $candidates] end 1]
-      foreach pin $pins {
-        connect_pin $chosen $pin
+    set best ""
+    foreach result [lrange [lsort -real -index 0 $results] 0 2] {
+      lassign $result distance net how place
+      set buffer [sram_apply $net $how $place $pins]
+      set judged [sram_judged $how [sram_lead $pins $clocks 1]]
+      sram_undo $net $buffer $pins
+      if {$judged >= 0 && ($best eq "" || abs($judged - $::sram_lead_target) < [lindex $best 0])} {
+        set best [list [expr {abs($judged - $::sram_lead_target)}] $net $how $place]
       }
-      estimate_parasitics -placement
-      set lead [expr {[earliest_capture $clocks] - [get_property [lindex $pins 1] arrival_max_rise]}]
     }
-    puts [format "sram clock: track %d on %s (fanout %d), lead %.3f ns, %d of %d candidates tried" $track \
-      [get_full_name $chosen] [llength [net_loads $chosen]] $lead $tried [llength $candidates]]
-    if {$lead > $::sram_lead_max} {
-      trim_lead $track $pins $clocks
+    if {$best eq ""} {
+      error "sram clock: no configuration keeps B_CLK ahead of its capture flops on track $track"
     }
+    lassign $best distance net how place
+    sram_apply $net $how $place $pins
+    set lead [sram_lead $pins $clocks 1]
+    puts [format "sram clock: track %d on %s %s at %.1f, lead %.3f ns (%.3f judged), %d of %d tried" $track \
+      [get_full_name $net] $how $place $lead [sram_judged $how $lead] [llength $results] [llength $configurations]]
   }
 }
 
-# A lead of more than a few tens of picoseconds makes the SRAM its clock's earliest leaf, which costs skew and
-# drew the skew stage's pads in r18. A buffer in front of the two pins takes the lead down to the smallest one
-# that stays above the margin, trying the strongest buffer first.
-set ::sram_lead_max 0.06
-set ::sram_lead_margin 0.02
-
-proc trim_lead {track pins clocks} {
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -buffer_name sramclk_buf \
-    -net_name sramclk_net]
-  set kept ""
-  foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
-    replace_cell $buffer $master
-    estimate_parasitics -placement
-    set lead [expr {[earliest_capture $clocks] - [get_property [lindex $pins 1] arrival_max_rise]}]
-    if {$lead < $::sram_lead_margin} {
-      break
-    }
-    set kept $master
-    set kept_lead $lead
-  }
-  if {$kept eq ""} {
-    remove_buffers $buffer
-    estimate_parasitics -placement
-    puts "sram clock: track $track lead kept, no buffer leaves the margin"
-    return
-  }
-  replace_cell $buffer $kept
-  estimate_parasitics -placement
-  puts [format "sram clock: track %d behind %s, lead %.3f ns" $track $kept $kept_lead]
+proc sram_judged {how lead} {
+  return [expr {$how eq "direct" ? $lead : $lead - $::sram_buffer_drift}]
 }
 
 # B_CLK against the capture flops' clocks, and the read slack, of each track
