@@ -614,14 +614,19 @@ trim loop                               7 of 8        7 of 8 cycles, 8 where the
 The SRAM read leaves no room for ``B_CLK`` to arrive after its capture flops. The tree builder puts the SRAMs on a
 macro tree with the clock gates, and there tracks 6 and 7's SRAM clocks arrived last in 1.2. In 1.3 the tree step
 takes every SRAM's ``A_CLK`` and ``B_CLK`` off that tree and removes the buffers left without loads, balances the
-register leaves as the release does, and then connects both pins to the net of the capture flops' branch, at the
-leaf or up to two levels above it, whose arrival leads the earliest of the 16 capture flops by the least
-(``flow/r1_3/sram_clock.tcl``). The read path then shares all but its last stage with the capture clocks. The
-lead counts in the ck_data skew, and a lead of 0.1 ns or more made the SRAMs the earliest leaves of the routed
-tree, which revision 1.2's skew stage then padded behind their capture flops (run r18). A lead above 0.06 ns is
-therefore trimmed at the tree stage by a buffer in front of the two pins, the strongest one that keeps the lead
-above 0.02 ns, and revision 1.3's skew stage leaves the SRAM clock pins alone. With the SRAMs off the macro tree the
-balance target is 2.34 ns, against 2.52 ns in 1.2, and the routed ck_data tree reached 2.43 ns (r18).
+register leaves as the release does, and then hangs both pins on the capture flops' branch
+(``flow/r1_3/sram_clock.tcl``). The read path then shares all but its last stage or two with the capture clocks.
+
+The lead of ``B_CLK`` over the earliest of the 16 capture flops must stay positive for the read, and it counts in
+the ck_data skew: a lead of 0.1 ns or more made the SRAMs the earliest leaves of the routed tree, which revision
+1.2's skew stage then padded behind their capture flops (run r18). Routing moved the leads by up to 0.05 ns from the
+tree stage's estimate, and leads behind a buffer of their own came about 0.025 ns later. The step therefore tries,
+for each SRAM, every net of the capture flops' branch from the leaf up to two levels above within the fanout limit,
+with the pins on the net directly or behind an ``sg13g2_buf_16`` or ``sg13g2_buf_8`` at the pin, and keeps the
+configuration whose lead, less 0.025 ns where buffered, comes nearest 0.04 ns. Weaker buffers, or a buffer away
+from the pin, moved once legalized by as much as the window is wide. Revision 1.3's skew stage leaves the SRAM clock
+pins alone. With the SRAMs off the macro tree the balance target is 2.34 ns, against 2.52 ns in 1.2, and the routed
+ck_data tree reached 2.43 ns (r18).
 
 The two-flop synchronizers into ck_data keep their depth. Their first stage has one period less its clock to output
 and the second stage's setup to settle, about 5.5 ns at the slow corner at 160 MHz (6.4 ns at 140 MHz). The

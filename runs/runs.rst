@@ -183,4 +183,13 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,028,300
-
+   * - :doc:`r19_r1_3_sram_clock`
+     - f8a89c6
+     - revision 1.3's SRAM clock step on r18's tree, routed (development build): leads 0.011 to 0.059 ns, none
+       lagging, ck_data skew 0.481 ns
+     - -0.032
+     - 
+     - +0.006 func fast
+     - 0
+     - 0
+     - 
