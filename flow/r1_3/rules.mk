@@ -67,7 +67,7 @@ $(eval $(call stamp,r1_3_cts,flow/r1_3/config.mk flow/r1_3/post_cts.tcl flow/r1_
 	flow/parasitics.tcl flow/clock_balance.tcl))
 $(eval $(call stamp,r1_3_repair,flow/r1_3/tree_repair.tcl flow/r1_3/chains.tcl flow/mode_repair.tcl \
 	constraints/dtp_shift.sdc $(R13_SDC)))
-$(eval $(call stamp,r1_3_eco,flow/eco.tcl $(R13_SDC) constraints/dtp_shift.sdc))
+$(eval $(call stamp,r1_3_eco,flow/eco.tcl flow/r1_3/eco.tcl $(R13_SDC) constraints/dtp_shift.sdc))
 
 # the tree with the SRAM clock step, then its repair, shift hold and func repairs, each in a session of its own
 $(R13_RESULTS)/4_1_cts.odb: $(R13_RESULTS)/3_place.odb $(STAMPS)/r1_3_cts.sha256
@@ -92,7 +92,7 @@ $(R13_RESULTS)/5_route.odb: $(R13_RESULTS)/5_1_grt.odb
 $(R13_RESULTS)/6_final.gds: $(R13_RESULTS)/5_route.odb
 	$(R13_ORFS) do-finish do-gds
 
-r13_eco = $(R13_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_STEP=$(2) ECO_MODE=$(3) \
+r13_eco = $(R13_ORFS) run RUN_SCRIPT=flow/r1_3/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_STEP=$(2) ECO_MODE=$(3) \
 	ECO_SDC=$(if $(filter func,$(3)),$(R13_SDC),constraints/dtp_shift.sdc) ECO_INPUT=$(4) ECO_OUTPUT=$(5) \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(3)) ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)" ECO_BUFFER=$(ECO_BUFFER)
 
