@@ -67,7 +67,7 @@ $(eval $(call stamp,r1_3_cts,flow/r1_3/config.mk flow/r1_3/post_cts.tcl flow/r1_
 	flow/parasitics.tcl flow/clock_balance.tcl))
 $(eval $(call stamp,r1_3_repair,flow/r1_3/tree_repair.tcl flow/r1_3/chains.tcl flow/mode_repair.tcl \
 	constraints/dtp_shift.sdc $(R13_SDC)))
-$(eval $(call stamp,r1_3_eco,flow/eco.tcl flow/r1_3/eco.tcl $(R13_SDC) constraints/dtp_shift.sdc))
+$(eval $(call stamp,r1_3_eco,flow/eco.tcl flow/r1_3/eco.tcl flow/r1_3/rules.mk $(R13_SDC) constraints/dtp_shift.sdc))
 
 # the tree with the SRAM clock step, then its repair, shift hold and func repairs, each in a session of its own
 $(R13_RESULTS)/4_1_cts.odb: $(R13_RESULTS)/3_place.odb $(STAMPS)/r1_3_cts.sha256
@@ -92,9 +92,11 @@ $(R13_RESULTS)/5_route.odb: $(R13_RESULTS)/5_1_grt.odb
 $(R13_RESULTS)/6_final.gds: $(R13_RESULTS)/5_route.odb
 	$(R13_ORFS) do-finish do-gds
 
+R13_ECO_SETUP_MARGIN := 0.02
 r13_eco = $(R13_ORFS) run RUN_SCRIPT=flow/r1_3/eco.tcl RUN_LOG_NAME_STEM=$(1) ECO_STEP=$(2) ECO_MODE=$(3) \
 	ECO_SDC=$(if $(filter func,$(3)),$(R13_SDC),constraints/dtp_shift.sdc) ECO_INPUT=$(4) ECO_OUTPUT=$(5) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(3)) ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)" ECO_BUFFER=$(ECO_BUFFER)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(3)) ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)" ECO_BUFFER=$(ECO_BUFFER) \
+	ECO_SETUP_MARGIN=$(R13_ECO_SETUP_MARGIN)
 
 $(R13_RESULTS)/7_1_func.odb: $(R13_RESULTS)/6_final.gds $(STAMPS)/r1_3_eco.sha256
 	$(call r13_eco,7_0_report_shift,report,shift,6_final.odb)
@@ -109,13 +111,16 @@ $(R13_RESULTS)/7_eco.odb: $(R13_RESULTS)/7_1_func.odb
 	@grep -h "^eco: [67]_[a-z0-9]* " $(R13_LOGS)/7_0_report_*.log $(R13_LOGS)/7_3_report_*.log
 
 # A skew residual on the routed database is mended as in revision 1.2: early leaves get buffers, measured on the
-# extraction, and the ECO repairs run again on the result.
-$(eval $(call stamp,r1_3_skew,flow/r1_2/clock_skew.tcl flow/report_design.tcl))
+# extraction, and the ECO repairs run again on the result. In r19 the routed skew was 0.480 ns before this stage,
+# and padding to revision 1.2's 0.46 ns put buffers on 40 drivers and cost 0.06 ns of setup at 16 endpoints, so
+# revision 1.3 pads only leaves more than 0.48 ns ahead of the latest.
+R13_SKEW_TARGET := 0.48
+$(eval $(call stamp,r1_3_skew,flow/r1_2/clock_skew.tcl flow/report_design.tcl flow/r1_3/rules.mk))
 
 $(R13_RESULTS)/7_5_skew.odb: $(R13_RESULTS)/7_eco.odb $(STAMPS)/r1_3_skew.sha256
 	$(R13_ORFS) run RUN_SCRIPT=flow/r1_2/clock_skew.tcl RUN_LOG_NAME_STEM=7_5_skew REPORT_DB=7_eco.odb \
 		REPORT_SPEF=$(abspath $(R13_RESULTS))/7_eco_slow.spef REPORT_CORNER=slow REPORT_SDC=$(R13_SDC) \
-		SKEW_CLOCK=ck_data SKEW_TARGET=$(SKEW_TARGET) SKEW_BUFFER=sg13g2_buf_4 SKEW_OUTPUT=7_5_skew.odb \
+		SKEW_CLOCK=ck_data SKEW_TARGET=$(R13_SKEW_TARGET) SKEW_BUFFER=sg13g2_buf_4 SKEW_OUTPUT=7_5_skew.odb \
 		ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)" SKEW_KEEP_SRAM=1
 
 $(R13_RESULTS)/7_6_func.odb: $(R13_RESULTS)/7_5_skew.odb
