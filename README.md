@@ -195,21 +195,20 @@ sram-read-1.3`, seen to fail on release 1.2's layout), and the documents' 1.3 se
 
 Open for revision 1.3:
 
-- the SRAM clock lead (r18: four tracks lag after the skew stage padded their pins): since commit 090d1c6 the
-  tree step trims a lead above 0.06 ns with a buffer (tracks 1, 5 and 7; tracks 0 and 4 keep 0.076 and 0.108 ns)
-  and revision 1.3's skew stage leaves the SRAM clock pins alone (`SKEW_KEEP_SRAM` in
-  `flow/r1_2/clock_skew.tcl`, which changes nothing for release 1.2 and is to be shown by its DEF comparison).
-  Routed without the skew stage, that tree gave ck_data 0.528 ns of skew (limit 0.5) with tracks 0 and 4 the
-  earliest leaves, and track 2's lead of 0.028 ns became a 7 ps lag (r18, "After the record"): the trim's margin
-  must cover the routing's drift of up to 0.035 ns, and tracks 0 and 4 need a finer step;
-- the functional hold at the fast corner (-0.001 ns in r18, at the data input of an SRAM whose clock the skew
-  stage delayed): the ECO chain now ends with a functional repair (`7_9_func`), which on r18's build inserted one
-  buffer but left the routed miss at -0.001 ns;
 - the release run (`make signoff` of the four layouts from a clean checkout, about four and a half hours), the
   `dtp_r1_3` rows of `runs/signoff.csv` that its `--record` writes, the release record comparing 1.3 with 1.2 and
   the integration figures;
 - the picture `doc/images/dtp_r1_3_routed.png` and the views in `build/views/1.3` are of r18's development
   layout.
+
+Changed for revision 1.3 since r18, in the development build (`runs/r19_r1_3_sram_clock.rst`): the SRAM clock step
+now picks, for each SRAM, the net of its capture branch and the buffer (none, `sg13g2_buf_16` or `sg13g2_buf_8` at
+the pin) whose lead comes nearest 0.04 ns, so the routed leads were 0.011 to 0.059 ns with none lagging and
+ck_data's skew 0.481 ns before the skew stage (0.528 ns before); revision 1.3's skew stage leaves the SRAM clock
+pins alone (`SKEW_KEEP_SRAM` in `flow/r1_2/clock_skew.tcl`, no change for release 1.2, which its DEF comparison is
+to show) and pads only leaves more than 0.48 ns ahead of the latest; its ECO stages (`flow/r1_3/eco.tcl`) run the
+release's ECO step without pin swaps, which that step did not reroute, and repair setup to 0.02 ns. The ECO chain
+with these settings has not yet finished on the development build.
 
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
 the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13 and r15), as revision 1.1 (r10, again in r13 and r15)
