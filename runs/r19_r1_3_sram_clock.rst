@@ -50,5 +50,44 @@ block read::
     eco: 6_final   func  slow  setup   -0.032 ns (11 ends)  hold    0.129 ns (0 ends)  slew 9  capacitance 0  fanout 0
     eco: 6_final   func  fast  setup    0.894 ns (0 ends)  hold    0.006 ns (0 ends)  slew 1  capacitance 0  fanout 0
 
-against -0.037 ns (8 ends) and skew 0.528 ns before the change. The ECO, skew and repair stages and sign-off were
-not run on this build before the release run, which started on commit f8a89c6.
+against -0.037 ns (8 ends) and skew 0.528 ns before the change.
+
+ECO chain
+---------
+
+The ECO, skew and repair stages of commit f8a89c6 then ran on this layout (``make`` of ``8_eco.gds``). The first
+functional repair closed to -0.001 ns (one endpoint) on the extraction, revision 1.2's skew stage padded 40 drivers
+to bring the skew from 0.480 to 0.46 ns, which took setup to -0.063 ns at 16 trim loop endpoints, and the two later
+functional repairs each claimed +0.002 ns by swapping the inputs of the same two instances::
+
+    eco: 7_5_skew  func  slow  setup   -0.063 ns (16 ends)  hold    0.148 ns (0 ends)
+    [INFO RSZ-0043] Swapped pins on 2 instances.
+    eco: repaired  func  slow  setup    0.002 ns (0 ends)  hold    0.164 ns (0 ends)
+    eco: 0 cells added, 2 moved or resized, 5 nets to route (0 had wires)
+    eco: 8_eco     func  slow  setup   -0.052 ns (16 ends)  hold    0.148 ns (0 ends)
+
+The release's ECO step reroutes the nets whose pins were added, removed or moved. A pin swap changes none of those,
+so the swapped nets kept their wires on the old pins, and the extraction read the miss again after each round.
+Three changes followed, all in revision 1.3's files (commits 179b598 and 7a803ec):
+
+- ``flow/r1_3/eco.tcl`` runs the release's ECO step with ``-skip_pin_swap`` on every repair;
+- it repairs setup to 0.02 ns instead of 0, since a repair that closed on its estimate read -0.001 ns once
+  rerouted and extracted;
+- revision 1.3's skew stage pads only leaves more than 0.48 ns ahead of the latest (the routed skew was 0.480 ns,
+  so the stage had nothing to mend against the 0.5 ns limit).
+
+The chain run again from the same ``6_final`` with these changes::
+
+    eco: repaired  func  slow  setup    0.037 ns (0 ends)  hold    0.208 ns (0 ends)
+    eco: 13 cells added, 0 moved or resized, 25 nets to route (12 had wires)
+    eco: 7_eco     func  slow  setup    0.048 ns (0 ends)  hold    0.148 ns (0 ends)
+    clock skew: ck_data 3842 leaves, 1.977 to 2.458 ns, skew 0.480, floor 1.978 ns
+    clock skew: 1 buffers, 1.978 to 2.458 ns, skew 0.480 before routing
+    eco: 8_eco     func  slow  setup    0.048 ns (0 ends)  hold    0.148 ns (0 ends)
+    eco: 8_eco     func  fast  setup    0.893 ns (0 ends)  hold    0.009 ns (0 ends)
+    eco: 8_eco     shift slow  setup   19.799 ns (0 ends)  hold    0.222 ns (0 ends)
+    eco: 8_eco     shift fast  setup   25.733 ns (0 ends)  hold    0.076 ns (0 ends)
+
+The functional hold at the fast corner is the thinnest figure. Each functional repair's own timing read it as
+0.065 ns without a change where the extraction read 0.009 ns, so the repair left it there. Sign-off and the
+project's checks were not run on this build; the release run r20 builds the layout again from commit 7a803ec.
