@@ -197,7 +197,7 @@ R13_FINAL_NETLIST := $(R13_CHECKS)/dtp_final.v
 R13_PERIOD := 6.25
 R13_REPORT = REPORT_DB=8_eco.odb REPORT_SPEF=$(abspath $(R13_RESULTS))/8_eco_%.spef REPORT_WORK=$(R13_WORK) \
 	REPORT_FUNC_SDC=$(R13_SDC)
-.PHONY: own-checks-1.3 signoff-1.3 sram-read-1.3
+.PHONY: own-checks-1.3 signoff-1.3 sram-read-1.3 interfaces
 
 $(R13_FINAL_NETLIST): $(R13_RESULTS)/8_eco.gds
 	mkdir -p $(@D)
@@ -210,6 +210,17 @@ sram-read-1.3:
 	for corner in $(REPORT_CORNERS); do \
 		$(R13_ORFS) run RUN_SCRIPT=flow/r1_3/sram_read.tcl RUN_LOG_NAME_STEM=sram_read_$${corner} \
 			REPORT_DB=$(REPORT_DB) REPORT_CORNER=$$corner REPORT_SDC=$(R13_SDC) \
+			REPORT_SPEF=$(subst %,$${corner},$(REPORT_SPEF)) || status=1; \
+	done; \
+	exit $$status
+
+# the slacks that the release record compares with revision 1.2's, at each corner; REPORT_WORK, REPORT_CONFIG and
+# REPORT_FUNC_SDC name the revision
+interfaces:
+	@status=0; \
+	for corner in $(REPORT_CORNERS); do \
+		$(REPORT_ORFS) run RUN_SCRIPT=flow/r1_3/interfaces.tcl RUN_LOG_NAME_STEM=interfaces_$${corner} \
+			REPORT_DB=$(REPORT_DB) REPORT_CORNER=$$corner REPORT_SDC=$(REPORT_FUNC_SDC) \
 			REPORT_SPEF=$(subst %,$${corner},$(REPORT_SPEF)) || status=1; \
 	done; \
 	exit $$status
