@@ -595,6 +595,12 @@ any of the 16 capture flops' clocks. It failed, by hand, on release 1.2's final 
 the slow corner, where the SRAMs hang on the macro tree: every track's ``B_CLK`` arrives 0.083 to 0.134 ns after
 its earliest capture flop (``sram read: FAIL, 8 tracks with B_CLK after a capture flop``).
 
+The release record compares revision 1.3 with 1.2 on the worst setup and hold slack of each track's SRAM read, the
+ADC input, the detector output and the reset release at both corners (``make interfaces``,
+``flow/r1_3/interfaces.tcl``). A class that finds no constrained path fails the report; it failed, by hand, on
+revision 1.3's development layout with an SDC copy that drops the ADC input delays (``interfaces: FAIL adc input
+has no path``).
+
 Since revision 1.3, ``make negative-checks`` also compares a copy of release 1.2's ``8_eco.def`` with one
 placement changed against run r15's sum (``def_changed_r1_2``: ``8_eco.def: FAILED``).
 
