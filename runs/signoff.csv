@@ -50,3 +50,20 @@ dtp_r1_2,setup_slack_ns,0.538588
 dtp_r1_2,synth_cells,57130
 dtp_r1_2,timed_endpoints,40380
 dtp_r1_2,wire_length_um,2.4953e+06
+dtp_r1_3,bench_cycles,6852
+dtp_r1_3,bench_samples_per_cycle,8
+dtp_r1_3,bench_steady_from_ns,14664
+dtp_r1_3,bench_steady_to_ns,29895
+dtp_r1_3,cell_area_um2,1.02793e+06
+dtp_r1_3,core_area_um2,2.1505e+06
+dtp_r1_3,die_area_um2,2.19644e+06
+dtp_r1_3,excepted_endpoints,1418
+dtp_r1_3,exceptions,12
+dtp_r1_3,hold_slack_ns,0.030441
+dtp_r1_3,max_delays_ns,51.25
+dtp_r1_3,period_ns,6.25
+dtp_r1_3,power_mw,75.287
+dtp_r1_3,setup_slack_ns,0.037675
+dtp_r1_3,synth_cells,57130
+dtp_r1_3,timed_endpoints,40380
+dtp_r1_3,wire_length_um,2.51572e+06
