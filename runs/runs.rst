@@ -193,3 +193,13 @@ otherwise; ``shift`` slacks are in the records.
      - 0
      - 0
      - 
+   * - :doc:`r20_release`
+     - 7a803ec
+     - release 1.3: make signoff of the four layouts, SIGNOFF PASS for dtp, dtp_r1_1, dtp_r1_2 and dtp_r1_3, DEF
+       comparisons of 1.0, 1.1 and 1.2 passed, every project check passed
+     - +0.038
+     - 0
+     - +0.030 func fast
+     - 0 (global route)
+     - 0
+     - 1,027,927
