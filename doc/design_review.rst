@@ -162,14 +162,15 @@ from the review of revision 1.2's smaller outline, and R17 to R20 from that of r
        2.165 ns, which fails.
      - high
      - Each SRAM's ``A_CLK`` and ``B_CLK`` are taken off the tree builder's macro tree and hung on the branch of
-       their 16 capture flops, on the net whose arrival leads the earliest of them by the least, right after the
-       balance and ahead of repair (``flow/r1_3/sram_clock.tcl``).
+       their 16 capture flops right after the balance and ahead of repair, on the net of that branch and behind the
+       buffer (none, ``sg13g2_buf_16`` or ``sg13g2_buf_8``) whose lead over the earliest of them comes nearest
+       0.04 ns (``flow/r1_3/sram_clock.tcl``).
      - r17: after the tree every track's ``B_CLK`` leads its capture flops by 0.011 to 0.171 ns, read slack
-       0.318 to 0.507 ns at the slow corner (estimated wires), 0.307 to 0.502 ns at global route. r18 (routed
-       development layout): sign-off's setup passed (+0.017 ns) and every read has +0.237 ns or more, but revision
-       1.2's skew stage padded the SRAM clock pins of five tracks, which the lead had made the earliest leaves, and
-       ``B_CLK`` of tracks 0, 1, 4 and 5 now lags by up to 0.076 ns (``make sram-read-1.3`` fails). Open: the tree
-       step is to trim the lead and the skew stage to leave the SRAM pins alone.
+       0.318 to 0.507 ns at the slow corner (estimated wires). r18: revision 1.2's skew stage padded the SRAM clock
+       pins, which the lead had made ck_data's earliest leaves, and ``B_CLK`` of four tracks then lagged by up to
+       0.076 ns. r19: the step picks the net and buffer whose lead comes nearest 0.04 ns, and the skew stage leaves
+       the SRAM pins alone. r20 (release 1.3): leads 0.007 to 0.057 ns at slow and 0.007 to 0.029 ns at fast, read
+       slack 0.317 to 0.417 ns, ck_data skew 0.455 ns, ``make sram-read-1.3`` passes at both corners. Met.
    * - R18
      - The trim loop (7 of 8) and the feedforward data side (5 of 6) were counted at one release a cycle. At an
        increment of 1.5 some cycles have no release, so they reach 8 and 6, and an added stage would take them to
@@ -179,16 +180,17 @@ from the review of revision 1.2's smaller outline, and R17 to R20 from that of r
        on RTL and netlists, with the feedforward bound end to end.
      - ``make latency-check``: 7, 8 and 8 cycles for the trim loop and 19 ck_servo plus 5 or 6 ck_data cycles
        on release 1.0's RTL and on the final netlists of releases 1.0, 1.1 and 1.2 (r15's layouts), and on the RTL
-       at 6.25 ns and on revision 1.3's development netlist at 6250 ps (r18); it fails with an added trim loop
-       stage (``latency_trim_stage``, 9 > 8 at 1.5). Met.
+       at 6.25 ns and on revision 1.3's final netlist at 6250 ps (r18, r20: 7, 8 and 8; feedforward 405.8 to
+       417.1 ns end to end against 837.5 ns); it fails with an added trim loop stage (``latency_trim_stage``,
+       9 > 8 at 1.5). Met.
    * - R19
      - ``[frozen]`` with ``outline``, ``pins`` and ``pin_order`` does not hold the supply straps on TopMetal1,
        so a 1.3 grid that moves a strap would pass and not drop in.
      - low
      - The frozen table of ``signoff/dtp_r1_3.toml`` also keeps the TopMetal1 layer against release 1.2's final
        database.
-     - Sign-off's frozen check of ``dtp_r1_3`` passed on the routed development layout of r18 (outline, pins, pin
-       order and TopMetal1 against release 1.2's final database). Met there; the release run is still to come.
+     - Sign-off's frozen check of ``dtp_r1_3`` passed on the routed development layout of r18 and in release run
+       r20 (outline, pins, pin order and TopMetal1 against release 1.2's final database of the same build). Met.
    * - R20
      - Eight copies of the load strobe inside ``u_mailbox`` with the same input, clock and reset would be merged
        back into one ``pred_load``.

@@ -328,12 +328,44 @@ tester clock needs no balancing between the ports beyond 0.53 ns. The scan chain
 with the same lengths. Sign-off gave 0.139% (1.67 mV) of static drop and 68.9 mW on the workload for r15's layout.
 Setup and hold slacks inside the block are +0.539 ns and +0.042 ns in the functional mode (``runs/r15_release.rst``).
 
+Revision 1.3
+------------
+
+Revision 1.3 is the 160 MHz speed grade of release 1.2: revision 1.1's function with ck_data at 6.25 ns, in
+release 1.2's die with the same pins, pin order and TopMetal1 supply straps, so it takes 1.2's place in the chip
+without a change to the chip's floorplan. Everything given above for revision 1.2 holds for it (outline, pin and
+strap positions, scan chains, software after ``por_n``) except the ck_data rate and the figures measured on its
+layout. ck_servo (50 MHz), pclk (40 MHz), the tester's clock in the shift mode (25 MHz) and the port budgets in
+nanoseconds (ADC 4.6, detector 3.2, servo 9, positioner 8, APB 12.5) are unchanged, so at 160 MHz the ADC data
+leave 1.46 ns of the period inside the block and the detector outputs 2.86 ns. The ``por_n`` and ``retune_req``
+budgets are one ck_data period, now 6.25 ns.
+
+Its clock figures come from ``make clock-report`` on the final layout of release run r20 (``8_eco``) with the
+flow's extraction, measured as for release 1.0:
+
+========  ======  ===========  ===========  ========  ============
+Domain    Corner  Earliest ns  Latest ns    Skew ns   Leaf pins
+========  ======  ===========  ===========  ========  ============
+ck_data   slow    1.977        2.432        0.455     3,842
+ck_data   fast    0.869        1.091        0.221     3,842
+ck_servo  slow    1.999        2.384        0.386     1,705
+ck_servo  fast    0.857        1.045        0.188     1,705
+pclk      slow    1.975        2.331        0.357     1,049
+pclk      fast    0.858        1.036        0.178     1,049
+========  ======  ===========  ===========  ========  ============
+
+Each SRAM's ``A_CLK`` and ``B_CLK`` hang on the branch of their capture flops, so ``B_CLK`` leads them by 0.007 to
+0.057 ns at the slow corner. In the shift mode the three trees spread from 1.975 to 2.432 ns at slow and 0.857 to
+1.091 ns at fast. Sign-off gave 0.132% (1.59 mV) of static drop and 75.3 mW on the workload. Setup and hold slacks
+inside the block are +0.038 ns and +0.030 ns in the functional mode (``runs/r20_release.rst``). Its views are
+written to ``build/views/1.3`` with the functional SDC ``dtp_r1_3_func.sdc``.
+
 Hand-off views
 --------------
 
-``make views`` writes the views below for each revision, those of release 1.0 into ``build/views/1.0``, those
-of revision 1.1 into ``build/views/1.1`` and those of revision 1.2 into ``build/views/1.2``. The views of release
-1.0 were written from the final layout of r08, those of the three revisions again in the release run r15.
+``make views`` writes the views below for each revision into ``build/views/1.0``, ``1.1``, ``1.2`` and ``1.3``.
+The views of release 1.0 were written from the final layout of r08, and those of the four revisions again in the
+release run r20.
 
 ======================================  ==============================================================
 File                                    Content

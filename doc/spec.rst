@@ -625,8 +625,9 @@ for each SRAM, every net of the capture flops' branch from the leaf up to two le
 with the pins on the net directly or behind an ``sg13g2_buf_16`` or ``sg13g2_buf_8`` at the pin, and keeps the
 configuration whose lead, less 0.025 ns where buffered, comes nearest 0.04 ns. Weaker buffers, or a buffer away
 from the pin, moved once legalized by as much as the window is wide. Revision 1.3's skew stage leaves the SRAM clock
-pins alone. With the SRAMs off the macro tree the balance target is 2.34 ns, against 2.52 ns in 1.2, and the routed
-ck_data tree reached 2.43 ns (r18).
+pins alone and pads only leaves more than 0.48 ns ahead of the latest. With the SRAMs off the macro tree the balance
+target is 2.34 ns, against 2.52 ns in 1.2. In release 1.3 (run r20) the routed ck_data tree reached 2.432 ns with
+0.455 ns of skew, and ``B_CLK`` led its capture flops by 0.007 to 0.057 ns at the slow corner.
 
 The two-flop synchronizers into ck_data keep their depth. Their first stage has one period less its clock to output
 and the second stage's setup to settle, about 5.5 ns at the slow corner at 160 MHz (6.4 ns at 140 MHz). The
