@@ -6,16 +6,16 @@ each of the eight tracks holds its ADC samples in a two-port 256x16 SRAM deskew 
 arrived, then resamples them with a 32-phase polyphase interpolator and a decision-directed trim loop. An APB3
 register file holds the configuration, and a controller owns the ck_data root clock gate and the reset
 synchronizers. Clocks are ck_data (140 MHz), ck_servo (50 MHz) and pclk (40 MHz), in a functional and a scan shift
-mode. Revision 1.3 is a 160 MHz speed grade of release 1.2 in the same outline, pins and supply straps; it is not
-yet signed off.
+mode. Release 1.3 is a 160 MHz speed grade of release 1.2 in the same outline, pins and supply straps.
 
-![routed block](doc/images/dtp_routed.png) ![routed block, revision 1.2](doc/images/dtp_r1_2_routed.png)
+![routed block](doc/images/dtp_routed.png) ![routed block, revision 1.2](doc/images/dtp_r1_2_routed.png) ![routed block, release 1.3](doc/images/dtp_r1_3_routed.png)
 
 Left, the routed block of run r08 (1316.6 by 1969.4 um): the SRAM column with its facing pairs on the west side and
 the ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the
 servo side and register file in the north band with the APB pins, and the scan pins on the south edge. Revision 1.1
-has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`. Right, release 1.2 (run r14's
-layout, which release run r15 rebuilt byte for byte) at the same scale (1210.6 by 1814.4 um): the same arrangement with narrower channels and a shorter north band. Revision 1.3's development layout (run r18, not signed off) is in `doc/images/dtp_r1_3_routed.png`.
+has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`. Middle, release 1.2 (run r14's
+layout, which release runs r15 and r20 rebuilt byte for byte) at the same scale (1210.6 by 1814.4 um): the same
+arrangement with narrower channels and a shorter north band. Right, release 1.3 (run r20) in the same outline.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ table against that database. Figures from r10; the trial run r09 on r08's layout
 | Insertion delay and skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.504 / 0.472, ck_servo 2.444 / 0.390, pclk 2.422 / 0.391 ns | r10, clock report |
 | Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset (6,570 of 6,600 timed, none failing), SRAM hold +0.154 / +0.030 ns, floorplan with spares | r10 |
 
-**Release 1.2: run r15 on commit 4f026d1, SIGNOFF PASS** for `dtp_r1_2` (`make signoff` of the three layouts
+**Release 1.2: run r15 on commit 4f026d1, SIGNOFF PASS** (again in r20) for `dtp_r1_2` (`make signoff` of the three layouts
 from a clean checkout with an empty build, 178 minutes: SIGNOFF PASS for `dtp` with 28 checks, `dtp_r1_1` with 29
 and `dtp_r1_2` with 28, the DEF comparison of releases 1.0 and 1.1 passed, and every one of the project's checks
 passed on all three layouts). Revision 1.1's function laid out again in a die of 2,196,440 um2 (85% of release
@@ -102,29 +102,38 @@ so the table's figures are r15's.
 | Bench, gate-level simulation, mutants, coverage | as 1.1 | passed (99.7% lines, 99.2% branches; mutants 29 of 30, 18 of 20) | r15 |
 | Project's checks | as 1.1 | passed: bench runs on the final netlist, scan (eight chains, 6,580 flops), four-state, latency, clock, reset, SRAM hold, floorplan with region densities | r15 |
 
-**Revision 1.3 (ck_data at 160 MHz): not signed off.** Revision 1.1's function at 6.25 ns in release 1.2's die,
-pins and TopMetal1 straps (`signoff/dtp_r1_3.toml`, locked limits `signoff/dtp_r1_3.limits.toml`, flow in
-`flow/r1_3/`). No release run has been made. The figures come from the development build: the trial through global
-route, run r17 (`runs/r17_r1_3_trial.rst`, commits b1d257a to 683a14d), and its routed layout with sign-off and
-the project's checks, run r18 (`runs/r18_r1_3_route.rst`, commit 683a14d's flow). In r18 sign-off passed 29
-checks and failed two, and the SRAM read and SRAM hold checks failed; the causes and the changes made for them are in
-the record.
+**Release 1.3: run r20 on commit 7a803ec, SIGNOFF PASS** for `dtp_r1_3` (`make signoff` of the four layouts in
+a clean clone with an empty build and an empty HOME: SIGNOFF PASS for `dtp` with 28 checks, `dtp_r1_1` with 29,
+`dtp_r1_2` with 28 and `dtp_r1_3` with 29, the DEF comparisons of releases 1.0, 1.1 and 1.2 passed, and every one
+of the project's checks passed on all four layouts). make was stopped twice in that clone and started again in the
+same build after commits that changed only revision 1.3's ECO files; the record says which steps ran again
+(`runs/r20_release.rst`). Revision 1.1's function with ck_data at 6.25 ns in release 1.2's die, pins and TopMetal1
+straps (`signoff/dtp_r1_3.toml`, locked limits `signoff/dtp_r1_3.limits.toml`, flow in `flow/r1_3/`). The
+development runs are r17 (trial through global route), r18 (first routed layout) and r19 (SRAM clock step and ECO
+stages).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Synthesis at 6.25 ns | | the same netlist as at 7.142 ns (57,130 logic cells) | r17, r18 |
-| Outline, pins, pin order, TopMetal1 straps | release 1.2's | held (sign-off's frozen check) | r18 |
-| Setup, func, slow / fast | slack >= 0 | +0.017 / +0.900 ns | r18 |
-| Hold, func, slow / fast | slack >= 0 | +0.116 / **-0.001 ns** (one SRAM data input, after the shift hold repair) | r18 |
-| Setup, shift, slow; hold, shift, fast | slack >= 0 | +19.681; +0.079 ns | r18 |
-| SRAM read, every track, slow | slack >= 0, `B_CLK` never after its capture flops | read slack +0.237 ns or more; **`B_CLK` lags on tracks 0, 1, 4 and 5 by up to 0.076 ns**, after the skew stage padded their pins | r18, `make sram-read-1.3` |
-| Insertion delay / skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.427 / 0.449, ck_servo 2.381 / 0.396, pclk 2.338 / 0.358 ns | r18, clock report |
-| Recovery and removal, every reset pin | slack >= 0 | 6,570 of 6,600 timed in func, none failing, three corners | r18, `make reset-report` |
-| Trim loop; feedforward at 1.0, 1.5, 0x1F000 | 8 cycles; 40 ck_servo + 6 ck_data periods | 7, 8, 8; 19 ck_servo + 5 or 6 ck_data | r18, `make latency-check` at 6250 ps |
-| Bench at 6.25 ns, RTL and final netlist | every run passes | passed (nine runs on the RTL; restart from three seeds, resets, crossings, apb on the netlist) | r18 |
-| Power on the workload | | 75.2 mW | r18 |
-| DRC, LVS, antenna | none | 0, clean, none | r18 |
-| Global route overflow | 0 | 0 | r17 |
+| Synthesis at 6.25 ns | | the same netlist as at 7.142 ns (57,130 cells, 54,437 logic cells); no RTL change, no register copies (R20) | r17, r20 |
+| Outline, pins, pin order, TopMetal1 straps | release 1.2's | held (sign-off's frozen check against 1.2's final database) | r20 |
+| Setup, func, slow / fast | slack >= 0 | +0.038 / +0.897 ns | r20 |
+| Hold, func, slow / fast | slack >= 0 | +0.198 / +0.030 ns | r20 |
+| Setup, shift, slow | slack >= 0 | +19.952 ns | r20 |
+| Hold, shift, slow / fast | slack >= 0 | +0.238 / +0.078 ns | r20 |
+| SRAM read, every track, slow | slack >= 0, `B_CLK` never after its capture flops | read slack +0.317 to +0.417 ns; `B_CLK` leads by 0.007 to 0.057 ns (0.007 to 0.029 ns at fast) | r20, `make sram-read-1.3` |
+| ADC input; detector output; reset release, slow | slack >= 0 | +0.070; +1.602; +2.189 ns | r20, `make interfaces` |
+| Insertion delay, slow | 2.7 ns | ck_data 2.432 (2.387 at the tree stage), ck_servo 2.384, pclk 2.331 ns | r20, clock report |
+| Clock skew, slow | 0.5 ns ck_data, 0.8 ns others | 0.455 (0.386 at the tree stage), 0.386, 0.357 ns | r20, clock report |
+| Slew, capacitance, fanout | Liberty limits | met | r20 |
+| Recovery and removal, every reset pin | slack >= 0 | 6,570 of 6,600 timed in func, none failing, three corners | r20, `make reset-report` |
+| Trim loop; feedforward at 1.0, 1.5, 1.9375 | 8 cycles; 40 ck_servo + 6 ck_data periods | 7, 8, 8; 19 ck_servo + 5 or 6 ck_data, 405.8 to 417.1 ns against 837.5 ns | r20, `make latency-check` at 6250 ps |
+| Bench at 6.25 ns | every run passes | nine runs on the RTL (sign-off's bench); restart from three seeds, resets, crossings, apb on the final netlist | r20 |
+| Throughput | 8 samples per ck_data cycle | 8.000 | r20, bench `workload` |
+| Utilization at floorplan; routed | | 62.1%; 69.2% | r20 |
+| Static IR drop | 3% per rail | 0.132% (1.59 mV) | r20, ir |
+| Power on the workload | | 75.3 mW | r20, power |
+| DRC, LVS, antenna | none | 0, clean, none | r20 |
+| Global route overflow | 0 | 0 | r20 |
 
 ## State
 
@@ -178,41 +187,41 @@ Open for release 1.2:
 - its floorplan check and SRAM column script (`flow/r1_2/check_floorplan.tcl`, `flow/r1_2/macros.tcl`) are copies
   with changes of the release's, since release 1.0's flow files stay unchanged; they take their sizes from the
   configuration, and revision 1.3 uses them as they are;
-- release 1.2's own DEF comparison (`runs/r15_def.sha256`) passed in r16 and is now the negative case
-  `def_changed_r1_2`, but no clean-checkout `make signoff` has run it yet.
+- release 1.2's own DEF comparison (`runs/r15_def.sha256`, negative case `def_changed_r1_2`) passed in r16 and in
+  the release run r20.
 
 The project's checks on a revision's layout now name its work folder and SDC (`REPORT_WORK`, `REPORT_FUNC_SDC`)
 rather than setting the flow folder, so no recipe is overridden and make prints no warning.
 
 Closed for revision 1.3: its level and locked limits, its SDC (`constraints/dtp_r1_3_func.sdc`) and patched copy
-with ck_data at 6.25 ns, its flow through global route with the SRAM clock step (`flow/r1_3/sram_clock.tcl`) and
-the removal of `repair_timing`'s rebuffer chains (`flow/r1_3/chains.tcl`), the failing endpoints by class at each
-stage (`make r1_3-endpoints-STAGE`, r17), the latency check at three increments (review R18, seen to fail on an
-added trim loop stage), the four-state check at a given ck_data period, the SRAM read report (`make
-sram-read-1.3`, seen to fail on release 1.2's layout), and the documents' 1.3 sections (`doc/spec.rst`,
-`doc/design_review.rst` R17 to R20, `doc/verification.rst`). No RTL change has been needed: the fan-out of
-`u_mailbox/pred_load` closed in the tree's repair, so R20's copies are not made.
+with ck_data at 6.25 ns, its flow (`flow/r1_3/`): the SRAM clock step (`flow/r1_3/sram_clock.tcl`), the removal of
+`repair_timing`'s rebuffer chains (`flow/r1_3/chains.tcl`), the ECO stages without pin swaps and with a setup
+margin of 0.02 ns (`flow/r1_3/eco.tcl`), the skew stage that leaves the SRAM clock pins alone; the failing
+endpoints by class at each stage (`make r1_3-endpoints-STAGE`, r17), the latency check at three increments (review
+R18, seen to fail on an added trim loop stage), the four-state check at a given ck_data period, the SRAM read report
+(`make sram-read-1.3`, seen to fail on release 1.2's layout), the interface slack report (`make interfaces`, seen
+to fail on an SDC without the ADC input delays), the release run r20 with its record comparing 1.3 with 1.2
+(`runs/r20_release.rst`), the views in `build/views/1.3`, the picture `doc/images/dtp_r1_3_routed.png` of r20's
+layout, and the documents' 1.3 sections (`doc/spec.rst`, `doc/integration.rst`, `doc/design_review.rst` R17 to
+R20, `doc/verification.rst`). No RTL change has been needed: the fan-out of `u_mailbox/pred_load` closed in the
+tree's repair, so R20's copies are not made.
 
 Open for revision 1.3:
 
-- the release run (`make signoff` of the four layouts from a clean checkout, about four and a half hours), the
-  `dtp_r1_3` rows of `runs/signoff.csv` that its `--record` writes, the release record comparing 1.3 with 1.2 and
-  the integration figures;
-- the picture `doc/images/dtp_r1_3_routed.png` and the views in `build/views/1.3` are of r18's development
-  layout.
-
-Changed for revision 1.3 since r18, in the development build (`runs/r19_r1_3_sram_clock.rst`): the SRAM clock step
-now picks, for each SRAM, the net of its capture branch and the buffer (none, `sg13g2_buf_16` or `sg13g2_buf_8` at
-the pin) whose lead comes nearest 0.04 ns, so the routed leads were 0.011 to 0.059 ns with none lagging and
-ck_data's skew 0.481 ns before the skew stage (0.528 ns before); revision 1.3's skew stage leaves the SRAM clock
-pins alone (`SKEW_KEEP_SRAM` in `flow/r1_2/clock_skew.tcl`, no change for release 1.2, which its DEF comparison is
-to show) and pads only leaves more than 0.48 ns ahead of the latest; its ECO stages (`flow/r1_3/eco.tcl`) run the
-release's ECO step without pin swaps, which that step did not reroute, and repair setup to 0.02 ns. The ECO chain
-with these settings has not yet finished on the development build.
+- the margins are thin: setup +0.038 ns at slow, the ADC input +0.070 ns, and functional hold +0.030 ns at fast at
+  track 1's SRAM data input; track 4's `B_CLK` leads by only 0.007 ns after routing (0.041 ns at the tree stage).
+  The tree step's choice rests on placement estimates, and routing moved the leads by up to 0.034 ns;
+- the release run was not one uninterrupted `make signoff`: it was stopped twice and resumed in the same build
+  (`runs/r20_release.rst`); the DEF comparisons show that releases 1.0, 1.1 and 1.2 came out unchanged, and
+  revision 1.3's layout from its tree stage on ran wholly at the release commit;
+- revision 1.3's final DEF sum is kept in `runs/r20_def.sha256`, but `make signoff` does not compare it yet;
+- the ECO repair's own timing read the fast hold at the SRAM inputs as 0.065 ns where the extraction read 0.009 ns
+  on the development layout (r19), so a hold miss there would not be mended by that step.
 
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
-the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13 and r15), as revision 1.1 (r10, again in r13 and r15)
-and as release 1.2 (r15, commit 4f026d1). Later commits add checks only: the DEF comparison of release 1.2, the
+the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13, r15 and r20), as
+revision 1.1 (r10, again in r13, r15 and r20), as release 1.2 (r15, commit 4f026d1, again in r20) and as release
+1.3 (r20, commit 7a803ec). Later commits add checks only: the DEF comparison of release 1.2, the
 negative case `clock_slew`, and a four-state check that counts each track's `det_valid` after the second `por_n`
 and simulates netlists with each flip-flop's `Q` 10 ps after its clock (without that delay, Icarus let release
 1.0's final netlist diverge from the RTL; `doc/verification.rst`). Run r16 (`make signoff` at commit c46f2b9 on
@@ -242,7 +251,7 @@ on the routed database; `make r1_1-src`, `r1_1-synth`, `r1_1-cones` and `eco-r1_
 copy, its synthesis, the comparison of the two netlists and the metal-only ECO on release 1.0's layout; `make
 r1_2-floorplan`, `r1_2-place`, `r1_2-cts`, `r1_2-grt`, `r1_2-route`, `r1_2-eco` for revision 1.2's flow in
 `build/r1_2`; `make r1_3-place`, `r1_3-cts`, `r1_3-grt`, `r1_3-route`, `r1_3-eco` and `r1_3-endpoints-STAGE`
-for revision 1.3's flow in `build/r1_3`; `make views` for the hand-off views of the revisions (GDS, LEF, Liberty for each corner,
+for revision 1.3's flow in `build/r1_3`, and `make interfaces` for the interface slacks of a layout; `make views` for the hand-off views of the revisions (GDS, LEF, Liberty for each corner,
 netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the four layouts
 (`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`; revision 1.3's flow starts once release 1.0's layout
 is done, and no more than two sign-off runs go at once), each followed by the worst-path report and the project's
