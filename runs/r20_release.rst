@@ -7,7 +7,8 @@ seven threads once release 1.0's layout was done, the views of the four layouts,
 time), then the worst-path report and the project's checks of each layout. make exited 0. This run names commit
 7a803ec as release 1.3.
 
-The clone was taken at commit 8552733. make was stopped twice in that clone and started again in the same build:
+An earlier clone at commit f8a89c6 was given up after 56 minutes, when one of its ECO steps had been stopped by
+mistake. The clone of this run was taken at commit 8552733. make was stopped twice in that clone and started again in the same build:
 after 60 minutes, when the development build (r19) showed that revision 1.3's ECO stages left swapped pins
 unrouted, and the clone moved to 179b598; and after another 55 minutes, when the clone moved to 7a803ec with the
 setup margin and skew target of those stages. The two commits change only ``flow/r1_3/eco.tcl`` and
