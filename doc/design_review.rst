@@ -170,7 +170,8 @@ from the review of revision 1.2's smaller outline, and R17 to R20 from that of r
        pins, which the lead had made ck_data's earliest leaves, and ``B_CLK`` of four tracks then lagged by up to
        0.076 ns. r19: the step picks the net and buffer whose lead comes nearest 0.04 ns, and the skew stage leaves
        the SRAM pins alone. r20 (release 1.3): leads 0.007 to 0.057 ns at slow and 0.007 to 0.029 ns at fast, read
-       slack 0.317 to 0.417 ns, ck_data skew 0.455 ns, ``make sram-read-1.3`` passes at both corners. Met.
+       slack 0.317 to 0.417 ns, ck_data skew 0.455 ns, ``make sram-read-1.3`` passes at both corners; the same in
+       r21, one uninterrupted release run. Met.
    * - R18
      - The trim loop (7 of 8) and the feedforward data side (5 of 6) were counted at one release a cycle. At an
        increment of 1.5 some cycles have no release, so they reach 8 and 6, and an added stage would take them to
@@ -180,7 +181,7 @@ from the review of revision 1.2's smaller outline, and R17 to R20 from that of r
        on RTL and netlists, with the feedforward bound end to end.
      - ``make latency-check``: 7, 8 and 8 cycles for the trim loop and 19 ck_servo plus 5 or 6 ck_data cycles
        on release 1.0's RTL and on the final netlists of releases 1.0, 1.1 and 1.2 (r15's layouts), and on the RTL
-       at 6.25 ns and on revision 1.3's final netlist at 6250 ps (r18, r20: 7, 8 and 8; feedforward 405.8 to
+       at 6.25 ns and on revision 1.3's final netlist at 6250 ps (r18, r20, r21: 7, 8 and 8; feedforward 405.8 to
        417.1 ns end to end against 837.5 ns); it fails with an added trim loop stage (``latency_trim_stage``,
        9 > 8 at 1.5). Met.
    * - R19
@@ -189,8 +190,8 @@ from the review of revision 1.2's smaller outline, and R17 to R20 from that of r
      - low
      - The frozen table of ``signoff/dtp_r1_3.toml`` also keeps the TopMetal1 layer against release 1.2's final
        database.
-     - Sign-off's frozen check of ``dtp_r1_3`` passed on the routed development layout of r18 and in release run
-       r20 (outline, pins, pin order and TopMetal1 against release 1.2's final database of the same build). Met.
+     - Sign-off's frozen check of ``dtp_r1_3`` passed on the routed development layout of r18 and in release runs
+       r20 and r21 (outline, pins, pin order and TopMetal1 against release 1.2's final database of the same build). Met.
    * - R20
      - Eight copies of the load strobe inside ``u_mailbox`` with the same input, clock and reset would be merged
        back into one ``pred_load``.

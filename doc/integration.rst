@@ -365,7 +365,7 @@ Hand-off views
 
 ``make views`` writes the views below for each revision into ``build/views/1.0``, ``1.1``, ``1.2`` and ``1.3``.
 The views of release 1.0 were written from the final layout of r08, and those of the four revisions again in the
-release run r20.
+release runs r20 and r21 (the same layouts).
 
 ======================================  ==============================================================
 File                                    Content

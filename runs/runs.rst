@@ -203,3 +203,13 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,027,927
+   * - :doc:`r21_release`
+     - 551bb07
+     - release 1.3: one uninterrupted make signoff of the four layouts, SIGNOFF PASS for dtp, dtp_r1_1, dtp_r1_2
+       and dtp_r1_3, every project check passed; the four final DEFs equal r10's, r15's and r20's
+     - +0.038
+     - 0
+     - +0.030 func fast
+     - 0 (global route)
+     - 0
+     - 1,027,927
