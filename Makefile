@@ -273,8 +273,13 @@ own-checks: $(FINAL_NETLIST)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff-1.0 signoff-1.1
+# Revision 1.3's final DEF must equal the release run's (r20, again in r21). Its comparison stands here rather than
+# in flow/r1_3/rules.mk, whose checksum is an input of revision 1.3's ECO stages.
 signoff:
-	$(MAKE) -k -j4 R13_AFTER=$(RESULTS)/7_eco.gds signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
+	status=0; \
+	$(MAKE) -k -j4 R13_AFTER=$(RESULTS)/7_eco.gds signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 || status=1; \
+	$(MAKE) def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r20_def.sha256 || status=1; \
+	exit $$status
 
 # Each sign-off run holds about 9 GB, and three at once ran the machine out of memory, so revision 1.1's waits
 # for release 1.0's. A run's exit status is kept in a file, and the checks that follow run either way.

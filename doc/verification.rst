@@ -604,6 +604,12 @@ has no path``).
 Since revision 1.3, ``make negative-checks`` also compares a copy of release 1.2's ``8_eco.def`` with one
 placement changed against run r15's sum (``def_changed_r1_2``: ``8_eco.def: FAILED``).
 
+``make signoff`` also compares revision 1.3's ``8_eco.def`` with the sum of the release run r20 in
+``runs/r20_def.sha256``, after the four layouts are signed off. The run r21, one uninterrupted ``make signoff``,
+built a layout with that sum. The comparison passed by hand on r21's build, and the case ``def_changed_r1_3`` of
+``make negative-checks`` (a copy of r21's ``8_eco.def`` with one placement changed) failed as expected
+(``8_eco.def: FAILED``).
+
 Not covered
 -----------
 

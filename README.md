@@ -14,8 +14,8 @@ Left, the routed block of run r08 (1316.6 by 1969.4 um): the SRAM column with it
 the ADC pins level with each pair's channel, the tracks east of it with their detector pins on the east edge, the
 servo side and register file in the north band with the APB pins, and the scan pins on the south edge. Revision 1.1
 has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`. Middle, release 1.2 (run r14's
-layout, which release runs r15 and r20 rebuilt byte for byte) at the same scale (1210.6 by 1814.4 um): the same
-arrangement with narrower channels and a shorter north band. Right, release 1.3 (run r20) in the same outline.
+layout, which release runs r15, r20 and r21 rebuilt byte for byte) at the same scale (1210.6 by 1814.4 um): the same
+arrangement with narrower channels and a shorter north band. Right, release 1.3 (run r20, rebuilt byte for byte in r21) in the same outline.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ table against that database. Figures from r10; the trial run r09 on r08's layout
 | Insertion delay and skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.504 / 0.472, ck_servo 2.444 / 0.390, pclk 2.422 / 0.391 ns | r10, clock report |
 | Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset (6,570 of 6,600 timed, none failing), SRAM hold +0.154 / +0.030 ns, floorplan with spares | r10 |
 
-**Release 1.2: run r15 on commit 4f026d1, SIGNOFF PASS** (again in r20) for `dtp_r1_2` (`make signoff` of the three layouts
+**Release 1.2: run r15 on commit 4f026d1, SIGNOFF PASS** (again in r20 and r21) for `dtp_r1_2` (`make signoff` of the three layouts
 from a clean checkout with an empty build, 178 minutes: SIGNOFF PASS for `dtp` with 28 checks, `dtp_r1_1` with 29
 and `dtp_r1_2` with 28, the DEF comparison of releases 1.0 and 1.1 passed, and every one of the project's checks
 passed on all three layouts). Revision 1.1's function laid out again in a die of 2,196,440 um2 (85% of release
@@ -102,12 +102,14 @@ so the table's figures are r15's.
 | Bench, gate-level simulation, mutants, coverage | as 1.1 | passed (99.7% lines, 99.2% branches; mutants 29 of 30, 18 of 20) | r15 |
 | Project's checks | as 1.1 | passed: bench runs on the final netlist, scan (eight chains, 6,580 flops), four-state, latency, clock, reset, SRAM hold, floorplan with region densities | r15 |
 
-**Release 1.3: run r20 on commit 7a803ec, SIGNOFF PASS** for `dtp_r1_3` (`make signoff` of the four layouts in
-a clean clone with an empty build and an empty HOME: SIGNOFF PASS for `dtp` with 28 checks, `dtp_r1_1` with 29,
-`dtp_r1_2` with 28 and `dtp_r1_3` with 29, the DEF comparisons of releases 1.0, 1.1 and 1.2 passed, and every one
-of the project's checks passed on all four layouts). make was stopped twice in that clone and started again in the
-same build after commits that changed only revision 1.3's ECO files; the record says which steps ran again
-(`runs/r20_release.rst`). Revision 1.1's function with ck_data at 6.25 ns in release 1.2's die, pins and TopMetal1
+**Release 1.3: run r21 on commit 551bb07, SIGNOFF PASS** for `dtp_r1_3` (one uninterrupted `make signoff` of the
+four layouts in a clean clone with an empty build and an empty HOME, 220 minutes: SIGNOFF PASS for `dtp` with 28
+checks, `dtp_r1_1` with 29, `dtp_r1_2` with 28 and `dtp_r1_3` with 29, the DEF comparisons of releases 1.0, 1.1
+and 1.2 passed, and every one of the project's checks passed on all four layouts; `runs/r21_release.rst`). Run r20
+at commit 7a803ec, whose flow files 551bb07 keeps, had built the same layouts with two stops and restarts of make;
+r21's revision 1.3 DEF has r20's sum, every figure that sign-off records came out the same, and r21's log repeats
+the figures of the project's checks; the table gives r20's record (`runs/r20_release.rst`). The interface report
+(`make interfaces`) is not part of `make signoff` and was run on r20's build only. Revision 1.1's function with ck_data at 6.25 ns in release 1.2's die, pins and TopMetal1
 straps (`signoff/dtp_r1_3.toml`, locked limits `signoff/dtp_r1_3.limits.toml`, flow in `flow/r1_3/`). The
 development runs are r17 (trial through global route), r18 (first routed layout) and r19 (SRAM clock step and ECO
 stages).
@@ -204,25 +206,26 @@ to fail on an SDC without the ADC input delays), the release run r20 with its re
 (`runs/r20_release.rst`), the views in `build/views/1.3`, the picture `doc/images/dtp_r1_3_routed.png` of r20's
 layout, and the documents' 1.3 sections (`doc/spec.rst`, `doc/integration.rst`, `doc/design_review.rst` R17 to
 R20, `doc/verification.rst`). No RTL change has been needed: the fan-out of `u_mailbox/pred_load` closed in the
-tree's repair, so R20's copies are not made.
+tree's repair, so R20's copies are not made. The release run r21, one uninterrupted `make signoff` at commit
+551bb07 (`runs/r21_release.rst`), and the comparison of revision 1.3's final DEF with r20's sum
+(`runs/r20_def.sha256`) in `make signoff`, with its negative case `def_changed_r1_3`.
 
 Open for revision 1.3:
 
 - the margins are thin: setup +0.038 ns at slow, the ADC input +0.070 ns, and functional hold +0.030 ns at fast at
   track 1's SRAM data input; track 4's `B_CLK` leads by only 0.007 ns after routing (0.041 ns at the tree stage).
   The tree step's choice rests on placement estimates, and routing moved the leads by up to 0.034 ns;
-- the release run was not one uninterrupted `make signoff`: it was stopped twice and resumed in the same build
-  (`runs/r20_release.rst`); the DEF comparisons show that releases 1.0, 1.1 and 1.2 came out unchanged, and
-  revision 1.3's layout from its tree stage on ran wholly at the release commit;
-- revision 1.3's final DEF sum is kept in `runs/r20_def.sha256`, but `make signoff` does not compare it yet;
-- the ECO repair's own timing read the fast hold at the SRAM inputs as 0.065 ns where the extraction read 0.009 ns
-  on the development layout (r19), so a hold miss there would not be mended by that step.
+- the ECO's hold repair would not mend a hold miss at the SRAM inputs: on the development layout (r19) its first
+  pass read track 5's `A_DIN[13]` at 0.009 ns at fast, under its margin, and its last at 0.065 ns with no cell
+  changed, since it reads the nets that it tried on its own placement estimate rather than the extraction
+  (`runs/r21_release.rst`). A session with only the fast corner loaded reads the same hold as one with both.
 
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
-the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13, r15 and r20), as
-revision 1.1 (r10, again in r13, r15 and r20), as release 1.2 (r15, commit 4f026d1, again in r20) and as release
-1.3 (r20, commit 7a803ec). Later commits add checks only: the DEF comparison of release 1.2, the
-negative case `clock_slew`, and a four-state check that counts each track's `det_valid` after the second `por_n`
+the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13, r15, r20 and r21), as
+revision 1.1 (r10, again in r13, r15, r20 and r21), as release 1.2 (r15, commit 4f026d1, again in r20 and r21) and as release
+1.3 (r20, commit 7a803ec, and r21, one uninterrupted run at commit 551bb07, which names release 1.3). Later
+commits add checks only: the DEF comparisons of release 1.2 and, after r21, of release 1.3 (passed by hand on
+r21's build), the negative case `clock_slew`, and a four-state check that counts each track's `det_valid` after the second `por_n`
 and simulates netlists with each flip-flop's `Q` 10 ps after its clock (without that delay, Icarus let release
 1.0's final netlist diverge from the RTL; `doc/verification.rst`). Run r16 (`make signoff` at commit c46f2b9 on
 r15's build, no flow stage rerun) gave SIGNOFF PASS for the three layouts again, with the three DEF comparisons
@@ -256,7 +259,7 @@ netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the 
 (`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`; revision 1.3's flow starts once release 1.0's layout
 is done, and no more than two sign-off runs go at once), each followed by the worst-path report and the project's
 checks on its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`, `own-checks-1.3`), with the DEF comparison
-of releases 1.0, 1.1 (r10) and 1.2 (r15) (`make def-check`); `make scan-check`, `x-check`,
+of releases 1.0, 1.1 (r10), 1.2 (r15) and 1.3 (r20) (`make def-check`); `make scan-check`, `x-check`,
 `latency-check`, `bench-netlist`, `reset-report`, `clock-report`, `sram-hold`; `make negative-checks`, which runs
 each of those checks on a bad input; and `make timing-3_place` for the slow corner timing of a stage. Builds go to
 `build/`.
