@@ -79,13 +79,16 @@ The three clocks are asynchronous to each other, and the block makes no assumpti
 ========  =========  =====================================================================================
 Clock     Period     Rule
 ========  =========  =====================================================================================
-ck_data   7.142 ns   must run whenever its domain is out of reset; may stop only inside the retune sequence
+ck_data   7.142 ns   must run at 20 MHz or more whenever its domain is out of reset, and may stop only inside
+                     the retune sequence
 ck_servo  20 ns      must run whenever ``por_n`` is high
 pclk      25 ns      must run whenever ``por_n`` is high, and during every ``retune_req`` pulse
 ========  =========  =====================================================================================
 
 A configuration commit waits for an acknowledge from ck_data, so a stopped ck_data outside reset holds every later
-commit, and ``pready`` with it.
+commit, and ``pready`` with it. The floor of 20 MHz keeps the bank load that follows a ck_data reset off a bank
+that the model is rewriting. The synchronized select can name the previous bank for up to three ck_data cycles
+after a toggle, and the model starts to rewrite that bank 11 ck_servo cycles (220 ns) after the toggle.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -174,7 +177,7 @@ The PLL that drives ck_data is retuned on a change of tape speed, and ck_data ma
 3. writes ``RATE`` for the new sample rate and any other configuration, then writes 1 to ``COMMIT``;
 4. waits until ``STATUS.PUBLISHED`` reads 1. The model has then republished the prediction bank from its last fit
    with the new ``RATE``;
-5. lowers ``retune_req`` once the PLL has locked at 140 MHz or less, at least 100 ns after step 1 and at least one
+5. lowers ``retune_req`` once the PLL has locked at 20 to 140 MHz, at least 100 ns after step 1 and at least one
    ck_servo cycle after step 4.
 
 The ck_data domain leaves reset six ck_data edges after step 5, loads the committed configuration and the

@@ -10,7 +10,8 @@ Ports
 ========================  =====  =====  ==========  ======  =================================================
 Port                      Dir    Width  Clock       Edge    Meaning
 ========================  =====  =====  ==========  ======  =================================================
-``ck_data``               in     1                  west    sample clock, 140 MHz at most
+``ck_data``               in     1                  west    sample clock, 20 to 140 MHz while its domain is
+                                                            out of reset
 ``ck_servo``              in     1                  west    servo clock, 50 MHz
 ``pclk``                  in     1                  north   APB clock, 40 MHz
 ``por_n``                 in     1      async       north   power-on reset, low active
@@ -43,8 +44,9 @@ Data
 ~~~~
 
 A track's samples are taken in each cycle in which ``adc_valid`` is high, and numbered from 0 after the track's
-reset. Its outputs are numbered from 0 as well. With the trim loop open (gains 0) and ``INC`` constant, output ``m``
-is the interpolation at the read position ``m x INC`` of the samples taken since the reset::
+reset. Its outputs are numbered from 0 as well. With the trim loop open (gains 0 since the track's start) and
+``INC`` constant, output ``m`` is the interpolation at the read position ``m x INC`` of the samples taken since the
+reset::
 
     R[m]  = m * INC  (26 bits, 16 fraction bits)       i = R[m] >> 16      p = bits 15:11 of R[m]
     y[m]  = clamp((sum over j of c[p][j] * x[i + j] + 128) >>> 8, -128, 127)
@@ -114,8 +116,8 @@ from a commit.
 Bit    Name             ``STATUS``
 =====  ===============  ==========================================================================================
 0      ``BUSY``         a commit is outstanding towards some destination
-1      ``PUBLISHED``    a commit was written since ``por_n``, and the last one has reached ck_servo and the
-                        model has republished its bank from it
+1      ``PUBLISHED``    a commit was written since ``por_n``, and ck_servo has applied the last one. The model
+                        has then republished its bank from it, or had no fit to republish
 2      ``FIT_VALID``    at least one fit since ``por_n``
 3      ``DATA_RESET``   the ck_data domain is in reset (synchronized to pclk)
 15:8   ``OVERRUN``      sticky: track k overran while active
@@ -125,7 +127,7 @@ Bit    Name             ``STATUS``
 =====  ===============  ==========================================================================================
 
 ``FIT_COUNT``, ``POSITION``, ``TRACK_LAG_k`` and the sticky bits come from the status snapshots and lag their
-sources by a few cycles of the slower clock.
+sources by at most 7 cycles of the sending clock plus 8 pclk cycles.
 
 Transfers
 ~~~~~~~~~
@@ -151,8 +153,9 @@ outstanding                                                and the destinations 
 ``COMMIT`` write while ck_data is in reset                 carried out at once; ck_data counts as having acknowledged and
                                                            receives the committed copy when it leaves reset
 ``STATUS_CLEAR`` and a new event on the same bit           the bit stays set
-A ck_data snapshot in flight when ``retune_req`` rises     the snapshot is discarded; ``OVERRUN`` events of that snapshot
-                                                           are lost with the track state that they describe
+A ck_data snapshot in flight when ``retune_req`` rises     discarded unless pclk has already seen its toggle. The
+                                                           ``OVERRUN`` events of a discarded snapshot are lost with the
+                                                           track state that they describe
 Both SRAM ports on one word in one cycle                   never happens: a word is read only in a later cycle than its
                                                            write
 Bank select toggles while ck_data is stopped or in reset   the receiver loads the bank that the synchronized select names,
@@ -160,6 +163,7 @@ Bank select toggles while ck_data is stopped or in reset   the receiver loads th
 Bank select toggles in the three cycles after a reset      the settle load takes the value then named, and a later change
                                                            loads again
 Fit and commit at the same time in ck_servo                the fit is published first, then the republish for the commit
+Fit whose frames complete during a commit's republish      the fit waits for the republish and is published after it
 First APB transfer after the pclk reset ends               completes normally; ``pready`` is low until the reset ends
 First ADC sample after a track's reset ends                is sample 0 of the track
 First servo strobe after the ck_servo reset ends           is sample 0 of both channels

@@ -96,6 +96,11 @@ track releases ``1/INC`` outputs a cycle on average, and at every release ``OFF 
 A new offset from the model changes only the release rule. ``R`` never jumps in a running track, so no symbol is
 sent twice or skipped. A larger offset stops releases until the lag has grown to it, and a smaller one leaves the lag
 as it is until the increment or the trim loop moves it. ``R`` is set from the offset only at an overrun restart.
+Until a track has loaded its first bank its offset is 0, so an idle restart before then leaves a lag of 0.
+
+The queue's ``TAPS + 6`` samples include the reads in flight, so ``R`` advances by at most 1.5 samples a cycle on
+average. Above an increment of 1.5, a track that catches up from a lag above ``OFF`` releases in some cycles only,
+until the lag has come down to ``OFF``.
 
 Overrun
 ~~~~~~~
@@ -104,7 +109,8 @@ The usable lag range is 16 to 480 samples. Its lower margin covers the packer, t
 upper margin of 32 samples the queue's prefetch and the window. The model clamps every offset to 16..448, so an offset
 plus the largest trim excursion stays inside the range. If the lag exceeds 480, the track restarts at once:
 ``R = W - OFF - TAPS`` with fraction 0, the queue is flushed and refetched at two samples a cycle, and the trim loop is
-cleared. The restart is reported as an overrun of the track in ``STATUS`` when the track was active, and happens
+cleared. Outputs released before the restart still leave on ``det_data``, and the cleared trim loop does not take
+them. The restart is reported as an overrun of the track in ``STATUS`` when the track was active, and happens
 silently while it was not, so that an idle track's read position follows its writes.
 
 Interpolator
@@ -142,7 +148,8 @@ decision ``d = +1`` for ``y >= 0`` and ``-1`` otherwise::
     acc    = acc + e * KI, or 0 if the sum leaves -2^22 to 2^22 - 1          (units of 2^-24 sample)
     corr   = clamp(prop + (acc >>> 8), -16384, 16383)
 
-``KP`` and ``KI`` are the track's ``TRIM_GAIN`` fields. With both at 0 the loop is open and ``corr`` stays 0. The
+``KP`` and ``KI`` are the track's ``TRIM_GAIN`` fields. With both at 0 since the track's start the loop is open and
+``corr`` stays 0. Gains set to 0 later hold ``corr`` at ``acc >>> 8`` until the next start or overrun restart. The
 integral ``acc`` keeps the eight fraction bits of ``e * KI / 256``. Rounding each step towards minus infinity instead
 would bias it by half a unit per output, which moves the lock point late by ``128 / (KI * Kd)`` sample (1.2 samples
 at ``KI`` = 1) and ramps the integral of a slipping loop until it saturates.
@@ -244,6 +251,10 @@ first of a new burst A. After the last stripe of burst D the channel delivers th
 
     TA = time of A       AB = time of B - time of A       AC = time of C - time of A       (16 bits, modulo 2^16)
 
+The channels use a committed ``SERVO_THRESH``, ``BURST_LEN`` and ``GAP_MAX`` from the cycle after the ck_servo
+shadow loads, also inside a burst. A burst under way then ends with the stripe that brings its count to the new
+length or beyond.
+
 Model
 ~~~~~
 
@@ -263,13 +274,20 @@ The increment is the burst interval times the data-rate constant, and the offset
 the feedforward path has no division. ``INC`` and the eight offsets are written to the idle bank of the mailbox,
 which is then published (below). A clamp of ``INC`` or of an offset sets a sticky status bit. Two sequential dividers
 form ``POS`` and ``VEL`` off the feedforward path. When both are done, ``pos_data`` becomes ``{VEL, POS}`` with
-``pos_valid`` high for one cycle, and the fit count increments. ``pos_data`` holds between fits.
+``pos_valid`` high for one cycle, and the fit count increments. ``pos_data`` holds between fits. ``pos_valid`` rises
+24 ck_servo cycles after the reference edge (Feedforward latency), and up to 20 cycles later for a fit that waits
+for a republish.
 
 When a configuration commit reaches ck_servo, the model recomputes ``INC`` and the offsets from its last fit with the
 new configuration and publishes them at once. This lets the drive controller change ``RATE`` while ck_data is stopped
 and restart with a bank that already uses it. ``STATUS.PUBLISHED`` reads 1 once that bank is published. Before the
-first fit there is nothing to republish, and the bank stays invalid. A commit that arrives during a fit is applied
-after it. Position and velocity are not sent for a republished bank.
+first fit there is nothing to republish, so the bank stays invalid and ``STATUS.PUBLISHED`` reads 1 once the commit
+has been applied. A commit that arrives during a fit is applied after it. Position and velocity are not sent for a
+republished bank.
+
+The model makes one fit or republish at a time, 21 ck_servo cycles each, so the frames of each channel must follow
+each other by at least 22 ck_servo cycles. A commit is then outstanding (``BUSY``) for at most 65 ck_servo and 4
+pclk cycles.
 
 Mailbox
 ~~~~~~~
@@ -307,12 +325,13 @@ phase accumulator at the next release              1           ck_data
 **data side**                                      **5**       ck_data
 =================================================  ==========  ===============
 
-The bound is end to end: at most 40 ck_servo plus 6 ck_data periods from the reference edge to the phase update.
-The data side counts one cycle more (6) where the fifth ck_data edge after the toggle has no release, as at
-increments above 1.0. ``make latency-check`` measures both sides and the trim loop at the ports on RTL and
-netlists, at increments of 1.0, 1.5 and 0x1F000. It fails on a trim loop count over 8 or an end-to-end time over
-the bound at any of them, and on any count other than the design's (19 and 5 or 6 here, 7 or 8 for the trim
-loop), so that a changed pipeline is seen.
+A fit whose frames complete while the model republishes for a commit waits for it, up to 20 ck_servo cycles, so the
+servo side takes 19 to 39 cycles. The bound is end to end: at most 40 ck_servo plus 6 ck_data periods from the
+reference edge to the phase update. The data side counts one cycle more (6) where the fifth ck_data edge after the
+toggle has no release, as at increments above 1.0. ``make latency-check`` measures both sides and the trim loop at
+the ports on RTL and netlists, at increments of 1.0, 1.5 and 0x1F000. It fails on a trim loop count over 8 or an
+end-to-end time over the bound at any of them, and on any count other than the design's for its stimulus, in which
+no fit waits for a republish (19 and 5 or 6 here, 7 or 8 for the trim loop), so that a changed pipeline is seen.
 
 Configuration crossing
 ----------------------
@@ -325,13 +344,17 @@ Writes to the staging registers are never held.
 
 Each destination has a ``dtp_cfg_rx``. When its synchronized commit bit changes, it loads its part of the committed
 copy into its shadow register, and returns the commit bit's value as its acknowledge once it has applied the load.
-ck_data applies the load at once. ck_servo applies it when the model has republished its bank.
+ck_data applies the load at once. ck_servo applies it when the model has republished its bank, or at once when
+there is no fit to republish.
 
 When a destination's reset ends, its synchronizer first settles for three cycles. The destination then takes the
 commit bit's value as seen without loading, acknowledges it, and raises a request level. pclk answers a rising request
-by toggling that destination's commit bit again with the committed copy unchanged, and only this answer (or a later
-commit) loads the shadow. The request falls with the load. Half-written staging registers never reach a destination
-through a reset: only a ``COMMIT`` write copies staging to the committed copy.
+once no commit is outstanding and no ``COMMIT`` write is on the bus, by toggling that destination's commit bit again
+with the committed copy unchanged. A commit carried out meanwhile loads the shadow instead. Only the answer or a
+commit loads the shadow, and the request falls with the load. ck_data therefore has its configuration at most 8
+ck_data and 4 pclk cycles after its reset ends or, when a commit is outstanding then, that long after it has been
+acknowledged. Half-written staging registers never reach a destination through a reset: only a ``COMMIT`` write
+copies staging to the committed copy.
 
 Status crossing
 ---------------
