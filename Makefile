@@ -147,12 +147,13 @@ ci-1.1: r1_1-src
 .PHONY: ci-1.0-layout
 ci-1.0-layout: ci-place ci-early
 
-# the lock and design checks of the later revisions; revision 1.2's placement is held by its DEF comparison in
-# make signoff
+# the lock and design checks of the later revisions, and revision 1.4's bench; revision 1.2's placement is held
+# by its DEF comparison in make signoff
 .PHONY: ci-levels
-ci-levels: r1_1-src r1_3-src
+ci-levels: r1_1-src r1_3-src r1_4-src
 	signoff run signoff/dtp_r1_2.toml --only lock,design --out build/signoff/ci_r1_2 -j 8
 	signoff run signoff/dtp_r1_3.toml --only lock,design --out build/signoff/ci_r1_3 -j 8
+	signoff run signoff/dtp_r1_4.toml --only lock,design,bench --out build/signoff/ci_r1_4 -j 8
 
 ci: ci-function ci-1.1 ci-levels
 	$(MAKE) -j2 ci-1.0-layout ci-1.3
@@ -218,7 +219,7 @@ $(RESULTS)/7_eco.gds: $(RESULTS)/7_eco.odb
 # SDC of both modes
 VIEWS := build/views
 .PHONY: views views-1.0 views-1.1 views-1.2
-views: views-1.0 views-1.1 views-1.2 views-1.3
+views: views-1.0 views-1.1 views-1.2 views-1.3 views-1.4
 
 # $(1) flow command, $(2) results, $(3) database stem, $(4) folder, $(5) functional SDC if not the release's
 define write_views
@@ -279,6 +280,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k -j4 R13_AFTER=$(RESULTS)/7_eco.gds signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 || status=1; \
 	$(MAKE) def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r20_def.sha256 || status=1; \
+	$(MAKE) signoff-1.4 || status=1; \
 	exit $$status
 
 # Each sign-off run holds about 9 GB, and three at once ran the machine out of memory, so revision 1.1's waits
@@ -335,7 +337,7 @@ define worst_paths
 endef
 
 .PHONY: worst-paths worst-paths-1.0 worst-paths-1.1 worst-paths-1.2 worst-paths-1.3
-worst-paths: worst-paths-1.0 worst-paths-1.1 worst-paths-1.2 worst-paths-1.3
+worst-paths: worst-paths-1.0 worst-paths-1.1 worst-paths-1.2 worst-paths-1.3 worst-paths-1.4
 
 worst-paths-1.0:
 	$(call worst_paths,$(ORFS),$(LOGS),$(RESULTS),7_eco,$(SIGNOFF_DIR)/dtp,$(WORST_PATHS_REPORTS)/r1_0/worst_paths.txt)
@@ -349,6 +351,7 @@ worst-paths-1.2:
 include eco/r1_1/rules.mk
 include flow/r1_2/rules.mk
 include flow/r1_3/rules.mk
+include eco/r1_4/rules.mk
 
 # each of the project's checks on a bad input, by hand (about 50 minutes)
 negative-checks:

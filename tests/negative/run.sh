@@ -11,7 +11,7 @@ chains=${NEGATIVE_CHAINS:-$root/build/flow/reports/ihp-sg13g2/dtp/base/scan_chai
 threads=${NEGATIVE_THREADS:-3}
 cases=(scan_swap xcheck_reset xcheck_silent latency_one_stage latency_two_stages latency_trim_stage clock_skew
   clock_slew reset_max_delay reset_input_delay sram_clock floorplan_sram ci_sdc_object ci_input_delay def_changed
-  def_changed_r1_2 def_changed_r1_3)
+  def_changed_r1_2 def_changed_r1_3 servo_lap_unmended)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -203,6 +203,21 @@ build_and_run() {
         | grep -c '^>')" -eq 1 || return 1
       expect='8_eco.def: FAILED'
       run_make def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r20_def.sha256
+      ;;
+    servo_lap_unmended)
+      # revision 1.4's bench on its copy with the RTL mend taken out again, run on the RTL as a netlist would be
+      tree "$case"
+      local copy=$work/$case/src
+      cp -r "$root/build/r1_4/src" "$copy" || return 1
+      patch -R -p1 -s -d "$copy" < "$root/eco/r1_4/rtl.patch" || return 1
+      python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$copy/design.json" \
+        | sed "s#^build/r1_4/src/##" | (cd "$copy" && xargs cat) > "$copy/dtp_rtl.sv" || return 1
+      expect='FRAMING 0 after the second stripe, expected 1'
+      python3 "$copy/tests/bench/bench_netlist.py" "$copy/dtp_rtl.sv" +test=servo+period_ns=6.25 \
+        --work "$work/$case/bench" --threads "$threads" >> "$work/$case.log" 2>&1
+      local status=$?
+      cat "$work/$case/bench/testservo_period_ns6.25.log" >> "$work/$case.log"
+      return $status
       ;;
     *)
       echo "negative: no case $case" >> "$work/$case.log"
