@@ -8,7 +8,9 @@ the layout step, in the names of the routed database: hierarchical instance path
 brackets, a slash before the cell's own name.
 
 A leaf is named by a pin that carries it in the routed database: a register by its Q, a module input by the
-first pin of the released module's cells on that net. A net of the patched cone that gives the same values as a
+first pin of the released module's cells on that net. A new register's clock and reset may come from any
+released register of its module on the same clock and reset ("siblings"), so that the layout step can pick a
+branch of the tree with room. A net of the patched cone that gives the same values as a
 net of the released module, on every random vector of the comparison, is taken from that net's driver rather
 than copied, so only the logic that changes is new; sign-off's equivalence proof covers the choice. New cells and
 nets take the prefix given by --prefix.
@@ -200,17 +202,17 @@ class Patch:
         instance, master, pins = self.full_instance(register)
         clock = self.new.bits(pins["CLK"])[0]
         reset = self.new.bits(pins["RESET_B"])[0] if "RESET_B" in pins else None
-        sibling = None
+        siblings = []
         for old_master, old_instance, old_pins in self.old.instances:
             if old_master in self.directions and "CLK" in old_pins \
                     and self.old.bits(old_pins["CLK"])[0] == clock \
                     and (reset is None or self.old.bits(old_pins.get("RESET_B", "1'b1"))[0] == reset):
-                sibling = old_instance
-                break
-        if sibling is None:
+                siblings.append(layout_name(self.path, old_instance))
+        if not siblings:
             raise Failure(f"{self.new.name}: no released register shares the clock and reset of {register}")
-        sibling_name = layout_name(self.path, sibling)
-        record = {"name": layout_name(self.path, instance), "master": master, "pins": {}, "sibling": sibling_name}
+        sibling_name = siblings[0]
+        record = {"name": layout_name(self.path, instance), "master": master, "pins": {}, "sibling": sibling_name,
+                  "siblings": siblings}
         record["pins"]["Q"] = {"new": self.flop_net(register, instance)}
         record["pins"]["CLK"] = {"inst": sibling_name, "pin": "CLK"}
         if reset is not None:

@@ -39,6 +39,16 @@ proc find_pin {inst name} {
   return $iterm
 }
 
+proc sinks {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc has_load {net} {
   if {[llength [$net getBTerms]] > 0} {
     return 1
@@ -103,13 +113,55 @@ proc patch_net {ref} {
   return $net
 }
 
+# A new register takes its clock, reset and scan enable from the branch of its siblings' trees nearest the first
+# sibling that has room below the fanout limit, counting the registers placed before it.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set taken_sinks {}
+proc roomy_branch {flop pin} {
+  lassign [centre [find_cell [dict get $flop sibling]]] x y
+  set best ""
+  foreach name [dict get $flop siblings] {
+    set sibling [find_cell $name]
+    set net [[find_pin $sibling $pin] getNet]
+    set count [expr {[sinks $net] + ([dict exists $::taken_sinks [$net getName]] ?
+      [dict get $::taken_sinks [$net getName]] : 0)}]
+    if {$count >= 8} {
+      continue
+    }
+    lassign [centre $sibling] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no $pin branch with room for [dict get $flop name]"
+  }
+  dict incr ::taken_sinks [$best getName]
+  return $best
+}
+
 set added {}
 set replaced {}
 foreach module $patch {
   set connections {}
-  foreach cell [concat [dict get $module cells] [dict get $module flops]] {
+  foreach cell [dict get $module cells] {
     dict for {pin ref} [dict get $cell pins] {
       lappend connections [dict get $cell name] $pin [patch_net $ref]
+    }
+  }
+  foreach flop [dict get $module flops] {
+    dict for {pin ref} [dict get $flop pins] {
+      if {$pin in {CLK RESET_B}} {
+        set net [roomy_branch $flop $pin]
+      } else {
+        set net [patch_net $ref]
+      }
+      lappend connections [dict get $flop name] $pin $net
     }
   }
   set targets {}
@@ -211,7 +263,7 @@ foreach module $patch {
     set inst [find_cell [dict get $flop name]]
     set scan_in [[find_pin $next SCD] getNet]
     [find_pin $inst SCD] connect $scan_in
-    [find_pin $inst SCE] connect [[find_pin $next SCE] getNet]
+    [find_pin $inst SCE] connect [roomy_branch $flop SCE]
     [find_pin $next SCD] disconnect
     [find_pin $next SCD] connect [[find_pin $inst Q] getNet]
     set chains [linsert $chains [expr {$index + 1}] [list $chain [dict get $flop name]]]
@@ -225,18 +277,79 @@ foreach entry $chains {
 }
 close $stream
 
-# placement
-# A new cell starts at the mean place of the released cells on its nets, and of new cells once those have one;
-# the detailed placer then legalizes the new cells alone.
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# fanout
+# The patched netlist comes from synthesis, which leaves fanout to the flow's repairs, and its cones add loads to
+# released nets. The new loads of a net over Liberty's limit of 8 sinks, antenna diodes aside, go behind buffers
+# of their own, with released loads too where the net had no room left. Every such net is in ck_servo's domain,
+# whose 20 ns period leaves room for a buffer.
 set fresh {}
 foreach inst $added {
   dict set fresh [$inst getName] 1
 }
+set patched_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set patched_nets [$net getName] $net
+    }
+  }
+}
+set buffer_master [[ord::get_db] findMaster $::env(ECO_BUFFER)]
+set buffers 0
+dict for {name net} $patched_nets {
+  set count [sinks $net]
+  if {$count <= 8} {
+    continue
+  }
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $fresh [[$iterm getInst] getName]]} {
+      lappend moved $iterm
+    }
+  }
+  set new [llength $moved]
+  foreach iterm [$net getITerms] {
+    set groups [expr {([llength $moved] + 7) / 8}]
+    if {$count - [llength $moved] + $groups <= 8} {
+      break
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master getType] ne "CORE_ANTENNACELL" && [lsearch -exact $moved $iterm] < 0} {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$master isSequential] && ![string match D [[$iterm getMTerm] getName]]} {
+        error "eco: $name would move [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend moved $iterm
+    }
+  }
+  set groups [expr {([llength $moved] + 7) / 8}]
+  if {$count - [llength $moved] + $groups > 8} {
+    error "eco: $name has $count sinks, and moving [llength $moved] leaves too many"
+  }
+  set size [expr {([llength $moved] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set buffer [odb::dbInst_create $block $buffer_master eco_r1_4_fanout_$buffers]
+    set branch [odb::dbNet_create $block eco_r1_4_fanout_net_$buffers]
+    $branch setSigType SIGNAL
+    [find_pin $buffer A] connect $net
+    [find_pin $buffer X] connect $branch
+    foreach iterm [lrange $moved [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lappend added $buffer
+    dict set fresh [$buffer getName] 1
+    incr buffers
+  }
+  puts "eco: $name had $count sinks, $new new and [expr {[llength $moved] - $new}] released ones now behind\
+    $groups buffers"
+}
+
+# placement
+# A new cell starts at the mean place of the cells on its data nets, new ones once they have a place; clock, reset
+# and scan pins, whose nets span the region, do not count. The detailed placer then legalizes the new cells alone.
 set places {}
+set infrastructure {CLK RESET_B SCE SCD}
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $added {
     set x 0
@@ -244,12 +357,12 @@ for {set round 0} {$round < 20} {incr round} {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in $infrastructure} {
         continue
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
+        if {$neighbour eq $inst || [[$other getMTerm] getName] in $infrastructure} {
           continue
         }
         set name [$neighbour getName]

@@ -66,14 +66,18 @@ r14_eco = $(R14_ORFS) run RUN_SCRIPT=flow/r1_3/eco.tcl RUN_LOG_NAME_STEM=$(1) EC
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(3)) ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)" ECO_BUFFER=$(ECO_BUFFER) \
 	ECO_SETUP_MARGIN=$(R13_ECO_SETUP_MARGIN)
 
-$(eval $(call stamp,r1_4_eco,eco/r1_4/layout.tcl flow/fastroute.tcl flow/eco.tcl flow/r1_3/eco.tcl \
-	constraints/dtp_shift.sdc $(R13_SDC)))
+$(eval $(call stamp,r1_4_eco,eco/r1_4/layout.tcl eco/r1_4/rules.mk flow/fastroute.tcl flow/eco.tcl \
+	flow/r1_3/eco.tcl constraints/dtp_shift.sdc $(R13_SDC)))
 
+# Revision 1.3's north band has little room left near the servo channels, and one new register of channel 1
+# found its place 102 um from its start on release 1.3's routed tree stage (6_final), so the new cells may move
+# further than in the release's ECO steps.
+R14_DISPLACEMENT := 150 60
 $(R14_RESULTS)/8_r1_4.odb: $(R13_RESULTS)/8_eco.odb $(R14_PATCH) $(STAMPS)/r1_4_eco.sha256
 	$(R14_ORFS) run RUN_SCRIPT=eco/r1_4/layout.tcl RUN_LOG_NAME_STEM=8_1_r1_4 \
 		ECO_BASE=$(abspath $(R13_RESULTS))/8_eco.odb ECO_PATCH=$(abspath $(R14_PATCH)) \
 		ECO_CHAINS=$(abspath $(R13_REPORTS))/scan_chains.txt ECO_OUTPUT=8_r1_4.odb \
-		ECO_DISPLACEMENT="$(ECO_DISPLACEMENT)"
+		ECO_DISPLACEMENT="$(R14_DISPLACEMENT)" ECO_BUFFER=$(ECO_BUFFER)
 	$(call r14_eco,8_2_report_func,report,func,8_r1_4.odb)
 	$(call r14_eco,8_2_report_shift,report,shift,8_r1_4.odb)
 	@grep -h "^eco: 8_r1_4 " $(R14_LOGS)/8_2_report_*.log
