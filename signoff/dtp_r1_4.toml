@@ -9,10 +9,13 @@ synth = "build/r1_4/flow/results/ihp-sg13g2/dtp/base/1_2_yosys.v"
 odb = "build/r1_4/flow/results/ihp-sg13g2/dtp/base/8_r1_4.odb"
 gds = "build/r1_4/flow/results/ihp-sg13g2/dtp/base/8_r1_4.gds"
 
+# Only the servo channels' synthesized gates that the patch leaves without a load are removed, and only the two new
+# registers of each channel join the clock tree; every other cell stays where release 1.3 has it.
 [frozen]
 start = "build/r1_3/flow/results/ihp-sg13g2/dtp/base/8_eco.odb"
-keep = ["outline", "pins", "pin_order"]
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
+except = ["g_servo*.u_servo/_*", "g_servo*.u_servo/decided_q*", "g_servo*.u_servo/lapped_q*"]
 reason = "revision 1.4 changes only the servo channels' framing logic of release 1.3, in its place in the chip"
 
 [[mode]]
