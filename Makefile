@@ -353,6 +353,14 @@ include flow/r1_2/rules.mk
 include flow/r1_3/rules.mk
 include eco/r1_4/rules.mk
 
+# the picture of revision 1.4's new cells in the die, for the README; it stands here since eco/r1_4/rules.mk is
+# an input of revision 1.4's ECO stage
+doc/images/dtp_r1_4_changes.png: $(R14_RESULTS)/8_r1_4.odb eco/r1_4/changes_image.tcl eco/r1_4/changes_view.tcl
+	mkdir -p build/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$(CURDIR)/build/images/dtp_r1_4_changes.png \
+		openroad -no_splash -exit eco/r1_4/changes_image.tcl
+	magick build/images/dtp_r1_4_changes.png -colors 16 PNG8:$@
+
 # each of the project's checks on a bad input, by hand (about 50 minutes)
 negative-checks:
 	tests/negative/run.sh

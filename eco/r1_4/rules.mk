@@ -140,10 +140,3 @@ signoff-1.4: $(SIGNOFF_STATUS)/dtp_r1_4
 worst-paths-1.4:
 	$(call worst_paths,$(R14_ORFS),$(R14_LOGS),$(R14_RESULTS),8_r1_4,$(SIGNOFF_DIR)/dtp_r1_4,\
 		$(WORST_PATHS_REPORTS)/r1_4/worst_paths.txt,$(R13_SDC))
-
-# the picture of the new cells in the die, for the README
-doc/images/dtp_r1_4_changes.png: $(R14_RESULTS)/8_r1_4.odb eco/r1_4/changes_image.tcl eco/r1_4/changes_view.tcl
-	mkdir -p build/images
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$(CURDIR)/build/images/dtp_r1_4_changes.png \
-		openroad -no_splash -exit eco/r1_4/changes_image.tcl
-	magick build/images/dtp_r1_4_changes.png -colors 16 PNG8:$@
