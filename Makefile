@@ -274,13 +274,14 @@ own-checks: $(FINAL_NETLIST)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff-1.0 signoff-1.1
-# Revision 1.3's final DEF must equal the release run's (r20, again in r21). Its comparison stands here rather than
-# in flow/r1_3/rules.mk, whose checksum is an input of revision 1.3's ECO stages.
+# Revision 1.3's final DEF must equal the release run's (r20, again in r21), and revision 1.4's that of r22. Their
+# comparisons stand here rather than in the revisions' rules, whose checksums are inputs of their ECO stages.
 signoff:
 	status=0; \
 	$(MAKE) -k -j4 R13_AFTER=$(RESULTS)/7_eco.gds signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 || status=1; \
 	$(MAKE) def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r20_def.sha256 || status=1; \
 	$(MAKE) signoff-1.4 || status=1; \
+	$(MAKE) def-check DEF_CHECK=8_r1_4.def DEF_SUMS=runs/r22_def.sha256 || status=1; \
 	exit $$status
 
 # Each sign-off run holds about 9 GB, and three at once ran the machine out of memory, so revision 1.1's waits

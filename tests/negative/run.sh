@@ -6,12 +6,13 @@ work=${NEGATIVE_WORK:-$root/build/negative}
 results=${NEGATIVE_RESULTS:-$root/build/flow/results/ihp-sg13g2/dtp/base}
 results_r1_2=${NEGATIVE_RESULTS_R1_2:-$root/build/r1_2/flow/results/ihp-sg13g2/dtp/base}
 results_r1_3=${NEGATIVE_RESULTS_R1_3:-$root/build/r1_3/flow/results/ihp-sg13g2/dtp/base}
+results_r1_4=${NEGATIVE_RESULTS_R1_4:-$root/build/r1_4/flow/results/ihp-sg13g2/dtp/base}
 logs=${NEGATIVE_LOGS:-$root/build/flow/logs/ihp-sg13g2/dtp/base}
 chains=${NEGATIVE_CHAINS:-$root/build/flow/reports/ihp-sg13g2/dtp/base/scan_chains.txt}
 threads=${NEGATIVE_THREADS:-3}
 cases=(scan_swap xcheck_reset xcheck_silent latency_one_stage latency_two_stages latency_trim_stage clock_skew
   clock_slew reset_max_delay reset_input_delay sram_clock floorplan_sram ci_sdc_object ci_input_delay def_changed
-  def_changed_r1_2 def_changed_r1_3 servo_lap_unmended)
+  def_changed_r1_2 def_changed_r1_3 def_changed_r1_4 servo_lap_unmended)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -203,6 +204,16 @@ build_and_run() {
         | grep -c '^>')" -eq 1 || return 1
       expect='8_eco.def: FAILED'
       run_make def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r20_def.sha256
+      ;;
+    def_changed_r1_4)
+      tree "$case"
+      mkdir -p "$work/$case/build/r1_4/flow/results/ihp-sg13g2/dtp/base"
+      sed -E '0,/^( *- .* PLACED \( )([0-9]+)/s//\1\21/' "$results_r1_4/8_r1_4.def" \
+        > "$work/$case/build/r1_4/flow/results/ihp-sg13g2/dtp/base/8_r1_4.def"
+      test "$(diff "$results_r1_4/8_r1_4.def" "$work/$case/build/r1_4/flow/results/ihp-sg13g2/dtp/base/8_r1_4.def" \
+        | grep -c '^>')" -eq 1 || return 1
+      expect='8_r1_4.def: FAILED'
+      run_make def-check DEF_CHECK=8_r1_4.def DEF_SUMS=runs/r22_def.sha256
       ;;
     servo_lap_unmended)
       # revision 1.4's bench on its copy with the RTL mend taken out again, run on the RTL as a netlist would be
