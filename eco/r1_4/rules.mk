@@ -94,7 +94,8 @@ eco-r1_4: $(R14_RESULTS)/8_r1_4.gds
 views-1.4: $(R14_RESULTS)/8_r1_4.gds
 	$(call write_views,$(R14_ORFS),$(R14_RESULTS),8_r1_4,$(VIEWS)/1.4,$(R13_SDC))
 
-# the project's checks on the revision's layout at 160 MHz, with the patched copy's bench and harnesses
+# the project's checks on the revision's layout at 160 MHz, with the patched copy's bench and harnesses; the
+# floorplan check runs in revision 1.3's work folder, beside the floorplan that it compares with
 R14_CHECKS := build/checks/r1_4
 R14_FINAL_NETLIST := $(R14_CHECKS)/dtp_final.v
 R14_REPORT = REPORT_DB=8_r1_4.odb REPORT_SPEF=$(abspath $(R14_RESULTS))/8_r1_4_%.spef REPORT_WORK=$(R14_WORK) \
@@ -117,8 +118,8 @@ own-checks-1.4: $(R14_FINAL_NETLIST) $(R14_SRC)/design.json
 		--period-ns $(R13_PERIOD) || status=1; \
 	python3 $(R14_SRC)/tests/latency/latency_check.py --netlist $(R14_FINAL_NETLIST) --work $(R14_CHECKS)/latency \
 		--period-ps 6250 --threads $(CHECK_THREADS) || status=1; \
-	$(R14_ORFS) run RUN_SCRIPT=flow/r1_2/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
-		CHECK_DB=8_r1_4.odb || status=1; \
+	$(R13_ORFS) run RUN_SCRIPT=flow/r1_2/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_r1_4 \
+		CHECK_DB=$(abspath $(R14_RESULTS))/8_r1_4.odb || status=1; \
 	$(MAKE) clock-report $(R14_REPORT) || status=1; \
 	$(MAKE) sram-read-1.3 R13_WORK=$(R14_WORK) $(R14_REPORT) || status=1; \
 	$(MAKE) reset-report $(R14_REPORT) RESET_SUMMARY=build/reports/r1_4/reset_report.txt || status=1; \
