@@ -4,7 +4,8 @@ Data timing predictor: design review
 The plan was reviewed against the requirements by working concrete cases through it. Each finding below gives the
 failing case, its severity, the fix or the reason for none, and the test or run that covers it with its state.
 Bench runs are named as in :doc:`verification`. Findings S1 to S4 come from a second review of the plan, R13 to R16
-from the review of revision 1.2's smaller outline, and R17 to R20 from that of revision 1.3's speed grade.
+from the review of revision 1.2's smaller outline, R17 to R20 from that of revision 1.3's speed grade, and R21
+from that of revision 1.4's servo channel change.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +202,16 @@ from the review of revision 1.2's smaller outline, and R17 to R20 from that of r
      - r17: the fan-out from ``u_mailbox/pred_load`` failed by 0.990 ns after the tree but closed in the tree's
        repair (no failing endpoint after it and at global route), so the RTL keeps one strobe and the netlist
        holds no copy.
+   * - R21
+     - A stripe 65,536 + d samples after the previous stripe of its burst, with d at most ``GAP_MAX``, passed the
+       16-bit gap comparison of releases 1.0 to 1.3 as a gap of d, so a tape that stops inside a burst and
+       restarts gives a frame of stripes from two passes, fitted without a framing error.
+     - high
+     - Revision 1.4 flags a decided sample whose time equals the last stripe's while a burst is open, and ORs
+       the flag into the gap error (``eco/r1_4/rtl.patch``), with the same rule in the model. Releases 1.0 to 1.3
+       keep the fault.
+     - bench ``servo`` of revision 1.4's copy: gaps of 65,600 and 65,536 samples at ``GAP_MAX`` 200 give
+       ``FRAMING`` and no fit, one of 65,535 at ``GAP_MAX`` 0xFFFF a fit. The first two fail on revision 1.3's RTL
+       (``servo_lap_unmended``). r22 (revision 1.4, a functional ECO of
+       release 1.3's layout): SIGNOFF PASS with 30 checks, equivalence with 1.4's synthesis proved, the servo run
+       passes on the final netlist. Met for revision 1.4; releases 1.0 to 1.3 keep the fault.

@@ -363,10 +363,23 @@ Each SRAM's ``A_CLK`` and ``B_CLK`` hang on the branch of their capture flops, s
 inside the block are +0.038 ns and +0.030 ns in the functional mode (``runs/r20_release.rst``). Its views are
 written to ``build/views/1.3`` with the functional SDC ``dtp_r1_3_func.sdc``.
 
+Revision 1.4
+------------
+
+Revision 1.4 is release 1.3 with the servo channel's burst framing mended (:doc:`spec`, Revisions), made by a
+functional ECO of release 1.3's final layout. It drops into 1.3's place: die, pins, pin order, TopMetal1 straps,
+clocks, port budgets, scan chains (chain 6 has four more flops, 1,709) and software are 1.3's, and so is every
+figure above except those measured on its own layout. The clock report of its final layout (``8_r1_4``, run r22)
+gives 1.3's figures but for ck_servo, whose 1,709 leaf pins reach 1.999 to 2.384 ns at slow (0.385 ns of skew) and
+0.857 to 1.045 ns at fast. Sign-off gave 75.3 mW on the workload and 0.132% (1.59 mV) of static drop, with setup and hold
+slacks of +0.036 ns and +0.030 ns in the functional mode (``runs/r22_r1_4_eco.rst``). Its views are
+written to ``build/views/1.4`` with the functional SDC ``dtp_r1_3_func.sdc``.
+
 Hand-off views
 --------------
 
-``make views`` writes the views below for each revision into ``build/views/1.0``, ``1.1``, ``1.2`` and ``1.3``.
+``make views`` writes the views below for each revision into ``build/views/1.0``, ``1.1``, ``1.2``, ``1.3`` and
+``1.4``.
 The views of release 1.0 were written from the final layout of r08, and those of the four revisions again in the
 release runs r20 and r21 (the same layouts).
 

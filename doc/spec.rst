@@ -247,7 +247,9 @@ with samples before ``n = 0`` taken as 0. When sample ``n`` has been filtered, a
 Stripes form bursts A, B, C and D of ``BURST_LEN`` stripes each (a length of 0 counts as 1), and the four bursts form
 a frame. A burst's time is that of its first stripe. If a stripe other than the first of its burst follows the
 previous stripe by more than ``GAP_MAX`` samples, the channel reports a framing error and takes that stripe as the
-first of a new burst A. After the last stripe of burst D the channel delivers the frame::
+first of a new burst A. The gap is counted in samples, so a gap of 65,536 samples or more is over every ``GAP_MAX``
+although the times wrap. The channel sees such a gap as a sample, decided while the burst is open, whose time equals
+the last stripe's. After the last stripe of burst D the channel delivers the frame::
 
     TA = time of A       AB = time of B - time of A       AC = time of C - time of A       (16 bits, modulo 2^16)
 
@@ -657,6 +659,22 @@ and the second stage's setup to settle, about 5.5 ns at the slow corner at 160 M
 feedforward bound is 40 ck_servo plus 6 ck_data periods end to end, which is about 837 ns at 160 MHz against
 about 410 ns measured.
 
+Revision 1.4 ECO
+~~~~~~~~~~~~~~~~
+
+Revision 1.4 is laid out on release 1.3's final database, since its change touches only the framing logic of the
+two servo channels. Both syntheses of the servo channel are compared register by register, and the fan-in cones of
+the ten points that differ in each channel (``burst_q``, ``taken_q``, ``frame_valid``, ``framing_error`` and the
+enables of the clock gates of burst A's time and of the frame) are copied from 1.4's netlist. A copied net that
+gives the values of a released net takes that net instead, so 111 gates are new in each channel. The released gates
+that are left without a load are removed, 67 in each channel. The new registers are scan flops like every other,
+stitched into chain 6 after ``back_q[0]`` of their channel, and take their clock, reset and scan enable from a branch
+of their channel's trees with room below the fanout limit. New loads that would take a released net over 8 sinks
+go behind ``sg13g2_buf_4`` buffers of their own, six in each channel. Only the new cells are placed, within 150 by 60 um of the mean of
+the cells on their data nets, since the north band has little room near the channels. The nets whose pins changed
+are routed again, and every other cell keeps its master, place and orientation (sign-off's frozen check). The servo
+channels run at 50 MHz, so the new logic has most of its 20 ns period to spare.
+
 Test
 ----
 
@@ -699,3 +717,12 @@ release 1.2 by run r15 at commit 4f026d1.
 
 Revision 1.3 has the RTL and function of 1.1 with ck_data at 160 MHz in 1.2's outline (Revision 1.3 speed grade).
 Its ports, registers and latencies in cycles are those of 1.1, and its throughput is eight samples per 6.25 ns.
+
+Revision 1.4 is revision 1.3 with the gap of the servo channel's burst framing counted in samples (Servo channel).
+Releases 1.0 to 1.3 compare the 16-bit difference of the two stripe times with ``GAP_MAX``, so there a stripe
+65,536 x k + d samples after the previous stripe of its burst, with d at most ``GAP_MAX``, continues the burst.
+When the tape stops inside a burst and restarts, such a release builds a frame from stripes of two passes and fits
+it without a framing error. In 1.4 each channel keeps two more registers: ``decided_q`` marks the cycle after each
+sample's stripe decision, and ``lapped_q`` holds that a decided sample of the open burst had the last stripe's time
+(``eco/r1_4/rtl.patch``). Ports, registers, latencies and throughput are those of 1.3. Its layout is release 1.3's
+final database with the changed cones of the servo channels replaced (Revision 1.4 ECO).

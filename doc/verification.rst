@@ -112,7 +112,7 @@ The times are wall-clock times of the RTL simulation on one thread at ``TAPS`` =
      - Frames with noise, both pulse signs and strobe gaps, a gap one sample over ``GAP_MAX`` and one at it, a
        channel that delivers two frames before the other, a burst length of 0, pulses at the threshold, a
        saturated velocity, and offsets and the increment clamped at the top. ``pos_data`` and ``STATUS`` after each
-       step.
+       step. Revision 1.4's copy adds gaps around 65,536 samples (Revision 1.4).
      - 0.3
    * - ``+test=trim``
      - Four streams of 3,000 to 4,000 samples at an increment of 1.0, each with its own gains for every track.
@@ -469,6 +469,14 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
    * - ``make def-check``
      - Release 1.0's ``7_eco.def`` with one placement coordinate changed by one digit (``def_changed``)
      - ``build/flow/results/ihp-sg13g2/dtp/base/7_eco.def: FAILED``
+   * - ``make def-check``
+     - Revision 1.4's ``8_r1_4.def`` with one placement coordinate changed by one digit, against r22's sum
+       (``def_changed_r1_4``)
+     - ``build/r1_4/flow/results/ihp-sg13g2/dtp/base/8_r1_4.def: FAILED``
+   * - bench ``servo`` of revision 1.4
+     - Revision 1.4's copy with ``eco/r1_4/rtl.patch`` reversed, simulated as RTL (``servo_lap_unmended``)
+     - ``second stripe 65600 samples after the first, GAP_MAX 200: FRAMING 0 after the second stripe, expected
+       1``, then ``BENCH FAIL``
 
 Every case fails as expected. The table gives the lines of the last full run: ``make negative-checks`` at commit
 b0bc95f, all 15 cases, on release 1.0's layout of the development build, whose ``7_eco.def`` equals r10's (and so
@@ -609,6 +617,37 @@ placement changed against run r15's sum (``def_changed_r1_2``: ``8_eco.def: FAIL
 built a layout with that sum. The comparison passed by hand on r21's build, and the case ``def_changed_r1_3`` of
 ``make negative-checks`` (a copy of r21's ``8_eco.def`` with one placement changed) failed as expected
 (``8_eco.def: FAILED``).
+
+Revision 1.4
+------------
+
+Revision 1.4's copy (``build/r1_4/src``) is revision 1.3's with the patches of ``eco/r1_4/``: the servo channel's
+gap rule in the RTL and in the model, and three cases at the end of the bench's servo run. Each case pulses
+``por_n``, holds ck_data stopped in reset, sets ``BURST_LEN`` to 0x1112 and plays five stripes on both channels: the
+second stripe a gap after the first, the others 600 samples apart. ``STATUS``, ``FIT_COUNT`` and the ``pos_valid``
+pulses are checked after the second stripe and after the last:
+
+==========  =========  ============  =============================================================
+Gap         GAP_MAX    FRAMING       Fit
+==========  =========  ============  =============================================================
+65,600      200        set           none
+65,536      200        set           none
+65,535      0xFFFF     clear         one, with ``pos_data`` from the two channels' AB and AC
+==========  =========  ============  =============================================================
+
+The three gaps take about 3.9 ms of simulated time, so the copy's watchdog stands at 6 ms. The servo run took 5.2 to
+5.9 s on the RTL with them, against 1.0 s without. The negative case ``servo_lap_unmended`` of ``make
+negative-checks`` builds the copy with the RTL patch taken out again and runs the servo run on that RTL: it fails
+with ``FRAMING 0 after the second stripe, expected 1`` for the first two cases. The third case passes on both RTLs
+and guards against a mend that would flag a legal gap of 65,535.
+
+The layout of 1.4 is made by ``eco/cone_copy.py``, which lists the register inputs and clock gate enables whose
+cones differ between the syntheses of 1.3 and 1.4, as ``eco/cone_diff.py`` finds them, and copies each cone from
+1.4's netlist back to registers and module inputs, taking a released net wherever one gives the same values on all
+of ``cone_diff``'s random vectors. Sign-off's equivalence check then proves the final netlist against 1.4's
+synthesis, and its frozen check holds the placement and the clock tree of every cell but the removed gates and the
+new registers. On the 1.4 layout ``make signoff`` runs the project's checks of 1.3 with the copy's bench and
+harnesses, and the bench's servo run on the final netlist as well.
 
 Not covered
 -----------

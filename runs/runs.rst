@@ -213,3 +213,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (global route)
      - 0
      - 1,027,927
+   * - :doc:`r22_r1_4_eco`
+     - 223de76
+     - revision 1.4: functional ECO of release 1.3 (rebuilt, r20's DEF), sign-off and project's checks
+     - +0.036
+     - 0
+     - +0.030 func fast
+     - 0 (ECO route)
+     - 0
+     - 1,029,115

@@ -67,3 +67,20 @@ dtp_r1_3,setup_slack_ns,0.037675
 dtp_r1_3,synth_cells,57130
 dtp_r1_3,timed_endpoints,40380
 dtp_r1_3,wire_length_um,2.51572e+06
+dtp_r1_4,bench_cycles,6852
+dtp_r1_4,bench_samples_per_cycle,8
+dtp_r1_4,bench_steady_from_ns,14664
+dtp_r1_4,bench_steady_to_ns,29895
+dtp_r1_4,cell_area_um2,1.02911e+06
+dtp_r1_4,core_area_um2,2.1505e+06
+dtp_r1_4,die_area_um2,2.19644e+06
+dtp_r1_4,excepted_endpoints,1418
+dtp_r1_4,exceptions,12
+dtp_r1_4,hold_slack_ns,0.030441
+dtp_r1_4,max_delays_ns,51.25
+dtp_r1_4,period_ns,6.25
+dtp_r1_4,power_mw,75.3059
+dtp_r1_4,setup_slack_ns,0.035791
+dtp_r1_4,synth_cells,57168
+dtp_r1_4,timed_endpoints,40404
+dtp_r1_4,wire_length_um,2.52297e+06

@@ -6,7 +6,9 @@ each of the eight tracks holds its ADC samples in a two-port 256x16 SRAM deskew 
 arrived, then resamples them with a 32-phase polyphase interpolator and a decision-directed trim loop. An APB3
 register file holds the configuration, and a controller owns the ck_data root clock gate and the reset
 synchronizers. Clocks are ck_data (140 MHz), ck_servo (50 MHz) and pclk (40 MHz), in a functional and a scan shift
-mode. Release 1.3 is a 160 MHz speed grade of release 1.2 in the same outline, pins and supply straps.
+mode. Release 1.3 is a 160 MHz speed grade of release 1.2 in the same outline, pins and supply straps. Revision 1.4
+mends the servo channel's burst framing, which in releases 1.0 to 1.3 takes the gap between two stripes of a burst
+modulo 65,536 samples, by a functional ECO of release 1.3's final layout.
 
 ![routed block](doc/images/dtp_routed.png) ![routed block, revision 1.2](doc/images/dtp_r1_2_routed.png) ![routed block, release 1.3](doc/images/dtp_r1_3_routed.png)
 
@@ -15,7 +17,9 @@ the ADC pins level with each pair's channel, the tracks east of it with their de
 servo side and register file in the north band with the APB pins, and the scan pins on the south edge. Revision 1.1
 has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_changes.png`. Middle, release 1.2 (run r14's
 layout, which release runs r15, r20 and r21 rebuilt byte for byte) at the same scale (1210.6 by 1814.4 um): the same
-arrangement with narrower channels and a shorter north band. Right, release 1.3 (run r20, rebuilt byte for byte in r21) in the same outline.
+arrangement with narrower channels and a shorter north band. Right, release 1.3 (run r20, rebuilt byte for byte in r21 and r22) in the same outline.
+Revision 1.4 has release 1.3's picture; its 238 new cells alone, in green, lie in the north band by the servo
+channels in `doc/images/dtp_r1_4_changes.png`.
 
 ## Targets and results
 
@@ -137,6 +141,33 @@ stages).
 | DRC, LVS, antenna | none | 0, clean, none | r20 |
 | Global route overflow | 0 | 0 | r20 |
 
+**Revision 1.4: run r22 on commit 223de76, SIGNOFF PASS** for `dtp_r1_4` (30 checks passed), release 1.3 with the
+servo channel's gap counted in samples. A functional ECO of release 1.3's final database, rebuilt in the same run
+with r20's DEF sum (`runs/r22_r1_4_eco.rst`): the cones of the two servo channels that the mend changes are copied
+from the patched synthesis (`eco/cone_copy.py`, `eco/r1_4/layout.tcl`), and the gates that they leave without a
+load are removed. The patches are in `eco/r1_4/`, applied to a copy in `build/r1_4/src`; sign-off reads
+`signoff/dtp_r1_4.toml` with release 1.3's locked limits and a frozen check against release 1.3's final database.
+The project's checks ran by their own targets beside sign-off, and every one passed; the floorplan check by hand
+with the recipe of commit 1b2372b.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Equivalence with the patched synthesis | proved | proved | r22 |
+| Cells added, removed, resized, moved | | 238 (222 copied gates, 4 scan flops, 12 buffers), 134, 0, 0; 616 nets rerouted | r22 |
+| Placement, clock tree, outline, pins, pin order, TopMetal1 | release 1.3's, but for the servo channels' changed gates and new registers | held (frozen check) | r22 |
+| Setup, func, slow / fast | slack >= 0 | +0.036 / +0.897 ns | r22 |
+| Hold, func, slow / fast | slack >= 0 | +0.198 / +0.030 ns | r22 |
+| Setup, shift, slow | slack >= 0 | +19.952 ns | r22 |
+| Hold, shift, slow / fast | slack >= 0 | +0.238 / +0.078 ns | r22 |
+| SRAM read, every track, slow | slack >= 0, `B_CLK` never after its capture flops | read slack +0.317 to +0.417 ns; `B_CLK` leads by 0.007 to 0.057 ns | r22, `make sram-read-1.3` |
+| Insertion delay and skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.432 / 0.455, ck_servo 2.384 / 0.385, pclk 2.331 / 0.357 ns | r22, clock report |
+| Recovery and removal, every reset pin | slack >= 0 | 6,574 of 6,604 timed in func, none failing, three corners | r22, `make reset-report` |
+| Trim loop; feedforward | 8 cycles; 40 ck_servo + 6 ck_data periods | 7, 8, 8; 19 ck_servo + 5 or 6 ck_data, 405.8 to 417.1 ns | r22, `make latency-check` at 6250 ps |
+| Bench | every run passes | nine runs on the RTL (sign-off); restart from three seeds, resets, crossings, apb and servo on the final netlist | r22 |
+| Static IR drop; power on the workload | 3% per rail | 0.132% (1.59 mV); 75.3 mW | r22 |
+| DRC, LVS, antenna | none | 0, clean, none | r22 |
+| Mutants; coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 18 of 20; 99.7% lines, 99.3% branches | r22 |
+
 ## State
 
 Closed: the specification (`doc/spec.rst`, `doc/interface.rst`, `doc/integration.rst`), the review table
@@ -220,6 +251,26 @@ Open for revision 1.3:
   changed, since it reads the nets that it tried on its own placement estimate rather than the extraction
   (`runs/r21_release.rst`). A session with only the fast corner loaded reads the same hold as one with both.
 
+Closed for revision 1.4: the servo channel's gap counted in samples (`eco/r1_4/rtl.patch`, the same rule in
+`eco/r1_4/model.patch`), the bench's three cases of a gap around 65,536 samples (`eco/r1_4/tb.patch`), which fail on
+revision 1.3's RTL (negative case `servo_lap_unmended`), the functional ECO of release 1.3's final database
+(`eco/cone_copy.py`, `eco/r1_4/layout.tcl`), its sign-off configuration `signoff/dtp_r1_4.toml` with a frozen check
+of placement and clock tree against release 1.3, the project's checks on its layout (`make own-checks-1.4`, the
+bench's servo run on the final netlist among them), the DEF comparison with r22's sum (`runs/r22_def.sha256`,
+negative case `def_changed_r1_4`), CI running its bench, and the documents (`doc/spec.rst` Servo channel,
+Revisions and Revision 1.4 ECO, `doc/integration.rst`, `doc/design_review.rst` R21, `doc/verification.rst`).
+Releases 1.0 to 1.3 keep the fault and stay as they are.
+
+Open for revision 1.4:
+
+- r22 is not one uninterrupted `make signoff`: it rebuilt release 1.3's layout with `make r1_3-eco` (its DEF
+  has r20's sum), then ran the ECO, the sign-off run and the project's checks of revision 1.4 by their own targets
+  (`runs/r22_r1_4_eco.rst`). Its floorplan check ran by hand with the recipe of the commit after it. The four
+  earlier layouts were not signed off again in this run, and `make signoff` of all five layouts has not yet been
+  run from a clean checkout;
+- the margins of revision 1.3 carry over: setup +0.036 ns at slow, hold +0.030 ns at fast at track 1's SRAM
+  `A_DIN[11]`, track 4's `B_CLK` lead 0.007 ns.
+
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
 the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13, r15, r20 and r21), as
 revision 1.1 (r10, again in r13, r15, r20 and r21), as release 1.2 (r15, commit 4f026d1, again in r20 and r21) and as release
@@ -243,7 +294,7 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the generated sources, runs `signoff run signoff/dtp.toml --only lock,design,bench,coverage,mutants`,
 applies the revision 1.1 patches and runs `signoff run signoff/dtp_r1_1.toml --only lock,design,bench`, runs the
-lock and design checks of `dtp_r1_2` and `dtp_r1_3`, then runs release 1.0's and revision 1.3's flows through
+lock and design checks of `dtp_r1_2` and `dtp_r1_3` and the lock, design and bench checks of `dtp_r1_4`, then runs release 1.0's and revision 1.3's flows through
 global placement side by side, each with the constraint, macro, supply, floorplan and scan checks and
 `signoff run --early` on its placed database. Release 1.2's placement is held by its DEF comparison in
 `make signoff`. It needs `patch`, which `.ci/run` installs if it is missing. It took 16.1 minutes in a clean clone
@@ -254,12 +305,14 @@ on the routed database; `make r1_1-src`, `r1_1-synth`, `r1_1-cones` and `eco-r1_
 copy, its synthesis, the comparison of the two netlists and the metal-only ECO on release 1.0's layout; `make
 r1_2-floorplan`, `r1_2-place`, `r1_2-cts`, `r1_2-grt`, `r1_2-route`, `r1_2-eco` for revision 1.2's flow in
 `build/r1_2`; `make r1_3-place`, `r1_3-cts`, `r1_3-grt`, `r1_3-route`, `r1_3-eco` and `r1_3-endpoints-STAGE`
-for revision 1.3's flow in `build/r1_3`, and `make interfaces` for the interface slacks of a layout; `make views` for the hand-off views of the revisions (GDS, LEF, Liberty for each corner,
+for revision 1.3's flow in `build/r1_3`; `make r1_4-src`, `r1_4-synth`, `r1_4-cones` and `eco-r1_4` for revision
+1.4's patched copy, its synthesis, the comparison of the two netlists and the functional ECO on release 1.3's
+layout in `build/r1_4`; `make interfaces` for the interface slacks of a layout; `make views` for the hand-off views of the revisions (GDS, LEF, Liberty for each corner,
 netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the four layouts
-(`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`; revision 1.3's flow starts once release 1.0's layout
+(`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`, then `signoff-1.4`; revision 1.3's flow starts once release 1.0's layout
 is done, and no more than two sign-off runs go at once), each followed by the worst-path report and the project's
-checks on its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`, `own-checks-1.3`), with the DEF comparison
-of releases 1.0, 1.1 (r10), 1.2 (r15) and 1.3 (r20) (`make def-check`); `make scan-check`, `x-check`,
+checks on its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`, `own-checks-1.3`, `own-checks-1.4`), with
+the DEF comparison of releases 1.0, 1.1 (r10), 1.2 (r15), 1.3 (r20) and revision 1.4 (r22) (`make def-check`); `make scan-check`, `x-check`,
 `latency-check`, `bench-netlist`, `reset-report`, `clock-report`, `sram-hold`; `make negative-checks`, which runs
 each of those checks on a bad input; and `make timing-3_place` for the slow corner timing of a stage. Builds go to
 `build/`.
