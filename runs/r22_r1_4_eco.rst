@@ -55,15 +55,15 @@ Figures
 ECO reports on the flow's extraction, both modes (``make eco-r1_4``), against release 1.3's final database of the
 same build:
 
-========================  ==============  ==============
-Figure                    1.3 (8_eco)     1.4 (8_r1_4)
-========================  ==============  ==============
-func setup, slow / fast   +0.038 / +0.896  +0.036 / +0.896
-func hold, slow / fast    +0.198 / +0.030  +0.198 / +0.030
-shift setup, slow         +19.952         +19.952
-shift hold, slow / fast   +0.238 / +0.078  +0.238 / +0.078
-slew, cap, fanout misses  0, 0, 0         0, 0, 0
-========================  ==============  ==============
+========================  ================  ================
+Figure                    1.3 (8_eco)       1.4 (8_r1_4)
+========================  ================  ================
+func setup, slow / fast   +0.038 / +0.896   +0.036 / +0.896
+func hold, slow / fast    +0.198 / +0.030   +0.198 / +0.030
+shift setup, slow         +19.952           +19.952
+shift hold, slow / fast   +0.238 / +0.078   +0.238 / +0.078
+slew, cap, fanout misses  0, 0, 0           0, 0, 0
+========================  ================  ================
 
 Sign-off (``signoff`` 1.6d)::
 
