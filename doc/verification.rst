@@ -478,9 +478,10 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - ``second stripe 65600 samples after the first, GAP_MAX 200: FRAMING 0 after the second stripe, expected
        1``, then ``BENCH FAIL``
 
-Every case fails as expected. The table gives the lines of the last full run: ``make negative-checks`` at commit
-b0bc95f, all 15 cases, on release 1.0's layout of the development build, whose ``7_eco.def`` equals r10's (and so
-r08's layout), in 22 minutes with 3 threads. The one-stage case first passed, since the design has one cycle of
+Every case fails as expected. The cases ``def_changed_r1_4`` and ``servo_lap_unmended`` were run on their own
+(``tests/negative/run.sh CASE``) on the build of run r22, and the other rows come from the last full run:
+``make negative-checks`` at commit b0bc95f, all 15 cases then, on release 1.0's layout of the development build,
+whose ``7_eco.def`` equals r10's (and so r08's layout), in 22 minutes with 3 threads. The one-stage case first passed, since the design has one cycle of
 margin on the data side (5 of 6) and in the trim loop (7 of 8) and the latency check compared its counts only with
 the limits. The check now also compares each count with the design's, and the table shows it after that change.
 
