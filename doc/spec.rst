@@ -261,8 +261,8 @@ Model
 ~~~~~
 
 The model keeps the latest frame of each channel. When both channels have delivered a frame since its last fit, it
-fits them. A channel that delivers a second frame before the other has delivered one replaces its first, and the
-framing error bit is set. The fit is::
+fits them. A channel that delivers a second frame before its first has been fitted replaces its first, and the
+framing error bit is set. This also happens while a pair waits for a republish. The fit is::
 
     ACS   = AC0 + AC1                                 (17 bits)
     ABS   = AB0 + AB1                                 (17 bits)
@@ -288,7 +288,7 @@ has been applied. A commit that arrives during a fit is applied after it. Positi
 republished bank.
 
 The model makes one fit or republish at a time, 21 ck_servo cycles each, so the frames of each channel must follow
-each other by at least 22 ck_servo cycles. A commit is then outstanding (``BUSY``) for at most 65 ck_servo and 4
+each other by at least 42 ck_servo cycles. A commit is then outstanding (``BUSY``) for at most 65 ck_servo and 4
 pclk cycles.
 
 Mailbox
