@@ -298,8 +298,7 @@ lock and design checks of `dtp_r1_2` and `dtp_r1_3` and the lock, design and ben
 global placement side by side, each with the constraint, macro, supply, floorplan and scan checks and
 `signoff run --early` on its placed database. Release 1.2's placement is held by its DEF comparison in
 `make signoff`. It needs `patch`, which `.ci/run` installs if it is missing. It passed in a clean clone with an empty HOME
-at commit 1b2372b in 33.9 minutes, beside a sign-off run (16.1 minutes alone at 60a8fe7); later commits change
-documents and records only.
+at commit 72e950c in 28.7 minutes (33.9 minutes at 1b2372b beside a sign-off run).
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`; `make eco` for release 1.0's ECO stage
 on the routed database; `make r1_1-src`, `r1_1-synth`, `r1_1-cones` and `eco-r1_1` for revision 1.1's patched
