@@ -155,7 +155,7 @@ ci-levels: r1_1-src r1_3-src r1_4-src
 	signoff run signoff/dtp_r1_3.toml --only lock,design --out build/signoff/ci_r1_3 -j 8
 	signoff run signoff/dtp_r1_4.toml --only lock,design,bench --out build/signoff/ci_r1_4 -j 8
 
-ci: ci-function ci-1.1 ci-levels
+ci: ci-function ci-1.1 ci-levels antenna-cases
 	$(MAKE) -j2 ci-1.0-layout ci-1.3
 
 # project checks that sign-off does not make
@@ -203,9 +203,18 @@ $(RESULTS)/7_1_func.odb: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	$(call eco_run,7_0_report_func,report,func,6_final.odb)
 	$(call eco_run,7_1_func,repair,func,6_final.odb,7_1_func.odb)
 
-$(RESULTS)/7_eco.odb: $(RESULTS)/7_1_func.odb
+$(RESULTS)/7_2_shift.odb: $(RESULTS)/7_1_func.odb
 	$(call eco_run,7_2_report_shift,report,shift,7_1_func.odb)
-	$(call eco_run,7_2_shift,repair,shift,7_1_func.odb,7_eco.odb)
+	$(call eco_run,7_2_shift,repair,shift,7_1_func.odb,7_2_shift.odb)
+
+# Antenna diodes at the SRAMs' inputs and at the loads of their outputs (flow/antenna_diodes.tcl), the last
+# change to the layout; the reports then extract and time it.
+DIODE_SETTINGS = DIODE_CELL=sg13g2_antennanp DIODE_REACH=25 DIODE_DISPLACEMENT="20 10"
+$(eval $(call stamp,diodes,flow/antenna_diodes.tcl))
+
+$(RESULTS)/7_eco.odb: $(RESULTS)/7_2_shift.odb $(STAMPS)/diodes.sha256
+	$(ORFS) run RUN_SCRIPT=flow/antenna_diodes.tcl RUN_LOG_NAME_STEM=7_3_diodes DIODE_INPUT=7_2_shift.odb \
+		DIODE_OUTPUT=7_eco.odb $(DIODE_SETTINGS)
 	$(call eco_run,7_3_report_func,report,func,7_eco.odb)
 	$(call eco_run,7_3_report_shift,report,shift,7_eco.odb)
 	@grep -h "^eco: [67]_[a-z0-9]* " $(LOGS)/7_0_report_*.log $(LOGS)/7_3_report_*.log
@@ -266,6 +275,7 @@ own-checks: $(FINAL_NETLIST)
 	$(MAKE) clock-report REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
 	$(MAKE) reset-report REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
 	$(MAKE) sram-hold REPORT_DB=7_eco.odb REPORT_SPEF=$(abspath $(RESULTS))/7_eco_%.spef || status=1; \
+	$(MAKE) antenna-1.0 || status=1; \
 	exit $$status
 
 # --record appends the figures to runs/signoff.csv. The three layouts are built and signed off side by side:
@@ -365,3 +375,43 @@ doc/images/dtp_r1_4_changes.png: $(R14_RESULTS)/8_r1_4.odb eco/r1_4/changes_imag
 # each of the project's checks on a bad input, by hand (about 50 minutes)
 negative-checks:
 	tests/negative/run.sh
+
+# Strict antenna check of each layout's GDS, with the SRAMs' own metal and gates (tests/antenna/strict_antenna.py,
+# about half an hour each), and the check's own cases: small layouts written at run time, two of which must fail.
+ANTENNA_THREADS ?= 4
+ANTENNA_WORK := build/checks/antenna
+antenna_check = python3 tests/antenna/strict_antenna.py $(1) --work $(ANTENNA_WORK)/$(2) --threads $(ANTENNA_THREADS)
+.PHONY: antenna-cases antenna-1.0 antenna-1.1 antenna-1.2
+
+antenna-1.0: $(RESULTS)/7_eco.gds
+	$(call antenna_check,$<,1.0)
+
+antenna-1.1: $(R11_RESULTS)/8_r1_1.gds
+	$(call antenna_check,$<,1.1)
+
+antenna-1.2: $(R12_RESULTS)/8_eco.gds
+	$(call antenna_check,$<,1.2)
+
+# release 1.0's layout before its antenna stage, for the strict check's negative case (make negative-checks)
+$(RESULTS)/7_2_shift.gds: $(RESULTS)/7_2_shift.odb $(RESULTS)/7_eco.gds
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_2_stream ECO_STEP=stream ECO_INPUT=7_2_shift.def \
+		ECO_OUTPUT=7_2_shift.gds
+
+antenna-cases:
+	@mkdir -p $(ANTENNA_WORK)/cases
+	@status=0; \
+	for pair in plate:1 high_diode:1 low_diode:0; do \
+		case=$${pair%%:*}; expected=$${pair##*:}; \
+		python3 tests/antenna/make_case.py $$case $(ANTENNA_WORK)/cases/$$case.gds || exit 2; \
+		python3 tests/antenna/strict_antenna.py $(ANTENNA_WORK)/cases/$$case.gds --work $(ANTENNA_WORK)/cases/$$case \
+			--threads 1 > $(ANTENNA_WORK)/cases/$$case.log 2>&1; \
+		result=$$?; \
+		if [ $$result -eq $$expected ] && { [ $$expected -eq 0 ] || grep -q 'Ant.b_Metal1, ratio 307.7' \
+				$(ANTENNA_WORK)/cases/$$case.log; }; then \
+			echo "antenna case $$case: exit $$result as expected"; \
+		else \
+			echo "antenna case $$case: exit $$result, expected $$expected"; cat $(ANTENNA_WORK)/cases/$$case.log; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status

@@ -103,6 +103,7 @@ own-checks-1.1: $(R11_FINAL_NETLIST) $(R11_SRC)/design.json
 	$(MAKE) reset-report REPORT_WORK=$(R11_WORK) $(R11_REPORT) RESET_SUMMARY=build/reports/r1_1/reset_report.txt \
 		|| status=1; \
 	$(MAKE) sram-hold REPORT_WORK=$(R11_WORK) $(R11_REPORT) || status=1; \
+	$(MAKE) antenna-1.1 || status=1; \
 	exit $$status
 
 $(SIGNOFF_STATUS)/dtp_r1_1: $(R11_RESULTS)/8_r1_1.gds views-1.1 $(SIGNOFF_STATUS)/dtp FORCE

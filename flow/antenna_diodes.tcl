@@ -1,0 +1,248 @@
+# Antenna diodes at the SRAMs, on a routed database: a diode beside each SRAM input pin and beside each cell
+# input that an SRAM output drives, unless a diode or the tie cell of a constant input already lies beside it,
+# then the nets that gained a diode are routed again. Every other cell keeps its
+# master, place and orientation.
+#
+# The SRAM's own wire behind each input pin takes up to 41% of the kit's ratio of 200 (ANTENNAMAXAREACAR of
+# up to 82.4 on Metal2 in its LEF), and the router's check does not count that wire. A driver protects a gate only
+# from the metal layer that joins them, so a net that climbs above the pin's layer leaves the SRAM's side of the
+# net unprotected on the lower layers. A diode beside the pin joins it on the lowest layers. The loads of the SRAM
+# outputs get theirs for the same reason: the SRAM's driver joins them only through the routed net.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(DIODE_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set diode_master [[ord::get_db] findMaster $::env(DIODE_CELL)]
+if {$diode_master eq "NULL" || [$diode_master getType] ne "CORE_ANTENNACELL"} {
+  error "diodes: no antenna cell $::env(DIODE_CELL)"
+}
+set diode_pin ""
+foreach mterm [$diode_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set diode_pin [$mterm getName]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set tie_cells [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
+
+# A pin already counts as served by a diode on its net whose centre lies within this distance of the pin's.
+set reach [expr {round($::env(DIODE_REACH) * $dbu)}]
+# the keep-out round each SRAM (flow/macros.tcl)
+set halo [expr {round(2.0 * $dbu)}]
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
+# A diffusion on the net beside the pin serves it: an antenna cell's, or that of the tie cell that drives a
+# constant input.
+proc is_tie {iterm} {
+  return [expr {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $::tie_cells}]
+}
+
+proc served {iterm} {
+  lassign [centre [$iterm getBBox]] x y
+  foreach other [[$iterm getNet] getITerms] {
+    if {[is_diode $other] || [is_tie $other]} {
+      lassign [centre [$other getBBox]] dx dy
+      if {abs($dx - $x) + abs($dy - $y) <= $::reach} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc routed_net {net} {
+  return [expr {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK RESET SCAN}}]
+}
+
+remove_fillers
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set routed_pins {}
+foreach net [$block getNets] {
+  dict set routed_pins [$net getName] [llength [$net getITerms]]
+}
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# the pins to serve: SRAM inputs, and the cell inputs on the nets of SRAM outputs
+set macro_pins {}
+set load_pins {}
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  incr macros
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![routed_net $net]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend macro_pins $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![is_diode $load] && [[[$load getInst] getMaster] getType] ne "BLOCK"} {
+          lappend load_pins $load
+        }
+      }
+    }
+  }
+}
+if {$macros != 8 || [llength $macro_pins] == 0 || [llength $load_pins] == 0} {
+  error "diodes: $macros SRAMs, [llength $macro_pins] SRAM inputs, [llength $load_pins] loads of SRAM outputs"
+}
+
+# A diode for an SRAM pin starts in the row outside the keep-out, facing the pin; one for a cell input starts on
+# the cell. The detailed placer then legalizes the new diodes alone.
+set added {}
+set served_already 0
+set width [$diode_master getWidth]
+foreach iterm [concat $macro_pins $load_pins] {
+  if {[served $iterm]} {
+    incr served_already
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [centre [$iterm getBBox]] x y
+  set x [expr {$x - $width / 2}]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo - $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+  } else {
+    set y [lindex [$inst getLocation] 1]
+  }
+  set diode [odb::dbInst_create $block $diode_master sram_diode_[llength $added]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm $diode_pin] connect [$iterm getNet]
+  lappend added [list $diode $iterm]
+}
+puts "diodes: [llength $macro_pins] SRAM inputs and [llength $load_pins] loads of SRAM outputs;\
+  $served_already served already, [llength $added] diodes added"
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $routed_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement -max_displacement $::env(DIODE_DISPLACEMENT)
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nothing else may have moved or changed
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name]} {
+    continue
+  }
+  if {[dict get $routed_cells $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    puts "diodes: cell $name moved or changed"
+    incr changed
+  }
+}
+if {$changed} {
+  error "diodes: $changed routed cells changed"
+}
+
+# each diode where it serves its pin
+set far 0
+set longest 0
+foreach pair $added {
+  lassign $pair diode iterm
+  lassign [centre [$iterm getBBox]] x y
+  lassign [centre [[$diode findITerm $diode_pin] getBBox]] dx dy
+  set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+  set longest [expr {max($longest, $distance)}]
+  if {$distance > $reach} {
+    puts "diodes: [$diode getName] lies [format %.2f [expr {double($distance) / $dbu}]] um from\
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    incr far
+  }
+}
+puts [format "diodes: farthest diode %.2f um from its pin" [expr {double($longest) / $dbu}]]
+if {$far} {
+  error "diodes: $far diodes farther than $::env(DIODE_REACH) um from their pins"
+}
+
+# nets to route again: those that gained a pin
+set touched {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $routed_pins $name]
+      || [dict get $routed_pins $name] != [llength [$net getITerms]])} {
+    dict set touched $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "diodes: [dict size $touched] nets to route ($rerouted had wires)"
+global_route -end_incremental -allow_congestion -verbose
+
+# detailed route and antennas, as the flow runs them
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas -allow_congestion
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
+
+# every pin served once routed, whatever the antenna repair changed
+set unserved 0
+foreach iterm [concat $macro_pins $load_pins] {
+  if {![served $iterm]} {
+    puts "diodes: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no diode within reach"
+    incr unserved
+  }
+}
+if {$unserved} {
+  error "diodes: $unserved pins without a diode"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+if {![design_is_routed]} {
+  error "diodes: unrouted nets remain"
+}
+
+# The database and the DEF are written before any extraction, which would drop the router's patches.
+set output [file rootname $::env(DIODE_OUTPUT)]
+write_db $::env(RESULTS_DIR)/$output.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/$output.def
+write_verilog $::env(RESULTS_DIR)/$output.v -remove_cells [find_physical_only_masters]
