@@ -311,8 +311,9 @@ signoff-1.0: $(SIGNOFF_STATUS)/dtp
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Releases 1.0 and 1.1 are rebuilt byte for byte: their final DEF must equal the release run's (r10).
-DEF_SUMS ?= runs/r10_def.sha256
+# Releases 1.0 and 1.1 are rebuilt byte for byte: their final DEF must equal the antenna run's (r23; r10 before
+# the antenna stage).
+DEF_SUMS ?= runs/r23_def.sha256
 .PHONY: def-check
 def-check:
 	grep -F '/$(DEF_CHECK)' $(DEF_SUMS) | sha256sum --check --strict -
@@ -371,6 +372,13 @@ doc/images/dtp_r1_4_changes.png: $(R14_RESULTS)/8_r1_4.odb eco/r1_4/changes_imag
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$(CURDIR)/build/images/dtp_r1_4_changes.png \
 		openroad -no_splash -exit eco/r1_4/changes_image.tcl
 	magick build/images/dtp_r1_4_changes.png -colors 16 PNG8:$@
+
+# the antenna diodes in the channel of tracks 6 and 7 of release 1.0, for the README
+doc/images/dtp_diodes.png: $(RESULTS)/7_eco.odb flow/diodes_image.tcl flow/diodes_view.tcl
+	mkdir -p build/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$(CURDIR)/build/images/dtp_diodes.png \
+		openroad -no_splash -exit flow/diodes_image.tcl
+	magick build/images/dtp_diodes.png -colors 16 PNG8:$@
 
 # each of the project's checks on a bad input, by hand (about 50 minutes)
 negative-checks:

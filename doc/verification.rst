@@ -392,6 +392,25 @@ periods at any increment. It also fails on any count other than the design's for
 worst count at an increment differs from the table's (7, 8 and 8 for the trim loop, 5, 6 and 6 on the data side),
 so the runs must show the wait for a release.
 
+Strict antenna check
+--------------------
+
+Sign-off's antenna check reads the router's own check on the routed wires, which sees neither the metal nor the
+gates inside an SRAM, and the kit's antenna deck counts every diffusion on a net as protection on every layer, even
+where only a higher metal joins it to the gate. ``tests/antenna/strict_antenna.py`` runs a copy of the kit's deck,
+written at run time into the check's work folder, in which a diffusion (a driver, a tie cell or a diode) protects a
+gate only on the layers whose metal joins them, and holds the cumulative ratio of metal area over gate area against
+the deck's limit without a diode (200), with the SRAMs' own metal and gates in the GDS. It prints each failing gate
+with the first layer on which it fails and its ratio there, and exits with 1 on any marker and with 2 when the deck
+cannot run or its report lacks a section. ``make antenna-1.0``, ``antenna-1.1`` and ``antenna-1.2`` run it on the
+final GDS of each layout as part of their own checks, with 4 threads. ``tests/antenna/locate.tcl`` names the cell
+under each failing gate, and for an SRAM its input pins nearest the gate.
+
+``make antenna-cases``, part of CI, writes three small layouts at run time (``tests/antenna/make_case.py``): one
+gate of 0.065 um2 under a Metal1 plate of 20 um2, with no diffusion on its net (``plate``), with a diode that only
+Metal2 joins to the plate (``high_diode``) and with a diode on the plate's own Metal1 (``low_diode``). The first two
+must fail on Metal1 with a ratio of 307.7 and the third must pass; the kit's own deck passes ``high_diode``.
+
 Checks seen to fail
 -------------------
 

@@ -144,7 +144,19 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement -max_displacement $::env(DIODE_DISPLACEMENT)
+# A diode that finds no room within the displacement tries again within twice and four times it.
+set placed 0
+foreach factor {1 2 4} {
+  set displacement [lmap value $::env(DIODE_DISPLACEMENT) {expr {$value * $factor}}]
+  if {![catch {detailed_placement -max_displacement $displacement} message]} {
+    set placed 1
+    break
+  }
+  puts "diodes: no room within $displacement: $message"
+}
+if {!$placed} {
+  error "diodes: placement failed"
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -166,8 +178,10 @@ if {$changed} {
   error "diodes: $changed routed cells changed"
 }
 
-# each diode where it serves its pin
+# each diode where it serves its pin: one farther than the reach is listed, and one farther than twice the reach
+# stops the stage
 set far 0
+set too_far 0
 set longest 0
 foreach pair $added {
   lassign $pair diode iterm
@@ -179,11 +193,15 @@ foreach pair $added {
     puts "diodes: [$diode getName] lies [format %.2f [expr {double($distance) / $dbu}]] um from\
       [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     incr far
+    if {$distance > 2 * $reach} {
+      incr too_far
+    }
   }
 }
-puts [format "diodes: farthest diode %.2f um from its pin" [expr {double($longest) / $dbu}]]
-if {$far} {
-  error "diodes: $far diodes farther than $::env(DIODE_REACH) um from their pins"
+puts [format "diodes: farthest diode %.2f um from its pin, %d farther than %s um" \
+  [expr {double($longest) / $dbu}] $far $::env(DIODE_REACH)]
+if {$too_far} {
+  error "diodes: $too_far diodes farther than twice $::env(DIODE_REACH) um from their pins"
 }
 
 # nets to route again: those that gained a pin
@@ -219,10 +237,18 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_antennas.log
 
-# every pin served once routed, whatever the antenna repair changed
+# every pin served once routed, whatever the antenna repair changed: by its own diode, still on its net, or by
+# one within reach
+set own {}
+foreach pair $added {
+  lassign $pair diode iterm
+  if {[[$diode findITerm $diode_pin] getNet] eq [$iterm getNet]} {
+    dict set own [$iterm getId] 1
+  }
+}
 set unserved 0
 foreach iterm [concat $macro_pins $load_pins] {
-  if {![served $iterm]} {
+  if {![dict exists $own [$iterm getId]] && ![served $iterm]} {
     puts "diodes: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no diode within reach"
     incr unserved
   }

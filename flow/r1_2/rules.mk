@@ -177,7 +177,7 @@ own-checks-1.2: $(R12_FINAL_NETLIST) $(R11_SRC)/design.json
 $(SIGNOFF_STATUS)/dtp_r1_2: $(R12_RESULTS)/8_eco.gds views-1.2 $(R11_SRC)/design.json FORCE
 	mkdir -p $(@D)
 	status=0; \
-	$(MAKE) def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r15_def.sha256 || status=1; \
+	$(MAKE) def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r23_def.sha256 || status=1; \
 	signoff run signoff/dtp_r1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo $$status > $@
 
