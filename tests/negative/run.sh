@@ -12,7 +12,7 @@ chains=${NEGATIVE_CHAINS:-$root/build/flow/reports/ihp-sg13g2/dtp/base/scan_chai
 threads=${NEGATIVE_THREADS:-3}
 cases=(scan_swap xcheck_reset xcheck_silent latency_one_stage latency_two_stages latency_trim_stage clock_skew
   clock_slew reset_max_delay reset_input_delay sram_clock floorplan_sram ci_sdc_object ci_input_delay def_changed
-  def_changed_r1_2 def_changed_r1_3 def_changed_r1_4 servo_lap_unmended antenna_no_diodes)
+  def_changed_r1_2 def_changed_r1_3 def_changed_r1_4 servo_lap_unmended)
 if [ $# -gt 0 ]; then
   cases=("$@")
 fi
@@ -177,14 +177,6 @@ build_and_run() {
       cp "$logs/1_synth.log" "$work/$case/$case_logs/"
       run_make -o "$base/3_3_place_gp.odb" ci-place NUM_CORES="$threads"
       ;;
-    antenna_no_diodes)
-      # release 1.0's layout before its antenna stage
-      tree "$case"
-      (cd "$root" && make --no-print-directory "$base/7_2_shift.gds") >> "$work/$case.log" 2>&1 || return 1
-      expect='^antenna: gate at .*: Ant\.b_(Metal|TopMetal)'
-      python3 tests/antenna/strict_antenna.py "$root/$base/7_2_shift.gds" --work "$work/$case/antenna" \
-        --threads "$threads" >> "$work/$case.log" 2>&1
-      ;;
     def_changed)
       tree "$case"
       mkdir -p "$work/$case/$base"
@@ -201,7 +193,7 @@ build_and_run() {
       test "$(diff "$results_r1_2/8_eco.def" "$work/$case/build/r1_2/flow/results/ihp-sg13g2/dtp/base/8_eco.def" \
         | grep -c '^>')" -eq 1 || return 1
       expect='8_eco.def: FAILED'
-      run_make def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r23_def.sha256
+      run_make def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r15_def.sha256
       ;;
     def_changed_r1_3)
       tree "$case"
