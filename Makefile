@@ -392,9 +392,11 @@ antenna-1.2: $(R12_RESULTS)/8_eco.gds
 
 # Antenna diodes at the SRAMs' inputs and at the loads of their outputs (flow/antenna_diodes.tcl), on the final
 # database of release 1.0 and of revision 1.2, then the reports of both modes on its extraction, the GDS and the
-# strict antenna check. A development stage beside the releases: the strict check still finds a gate over the limit
-# on its result (runs/r23_antenna.rst), so the released layouts stay as they were signed off.
-DIODE_SETTINGS = DIODE_CELL=sg13g2_antennanp DIODE_REACH=25 DIODE_DISPLACEMENT="20 10"
+# strict antenna check. A development stage beside the releases, not yet signed off (runs/r23_antenna.rst), so the
+# released layouts stay as they were signed off. The global routing guides of the nets into SRAM inputs that gain a
+# diode move to Metal3 and below (DIODE_LOW_LAYERS), so that a lower layer joins each such pin to its diode.
+DIODE_SETTINGS = DIODE_CELL=sg13g2_antennanp DIODE_REACH=25 DIODE_DISPLACEMENT="20 10" \
+	DIODE_LOW_LAYERS="Metal4:Metal2 Metal5:Metal3"
 $(eval $(call stamp,diodes,flow/antenna_diodes.tcl))
 .PHONY: antenna-1.0-diodes antenna-1.2-diodes
 

@@ -403,7 +403,9 @@ gate only on the layers whose metal joins them, and holds the cumulative ratio o
 the deck's limit without a diode (200), with the SRAMs' own metal and gates in the GDS. It prints each failing gate
 with the first layer on which it fails and its ratio there, and exits with 1 on any marker and with 2 when the deck
 cannot run or its report lacks a section. ``make antenna-1.0``, ``antenna-1.1`` and ``antenna-1.2`` run it on the
-final GDS of each layout as part of their own checks, with 4 threads. ``tests/antenna/locate.tcl`` names the cell
+final GDS of each layout as part of their own checks, with 4 threads; it fails on release 1.0's layout (run r23),
+a listed miss. ``make antenna-1.0-diodes`` and ``antenna-1.2-diodes`` run it on the result of the diode stage
+(``flow/antenna_diodes.tcl``), which is in development beside the releases. ``tests/antenna/locate.tcl`` names the cell
 under each failing gate, and for an SRAM its input pins nearest the gate.
 
 ``make antenna-cases``, part of CI, writes three small layouts at run time (``tests/antenna/make_case.py``): one
@@ -492,6 +494,16 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - Revision 1.4's ``8_r1_4.def`` with one placement coordinate changed by one digit, against r22's sum
        (``def_changed_r1_4``)
      - ``build/r1_4/flow/results/ihp-sg13g2/dtp/base/8_r1_4.def: FAILED``
+   * - ``make antenna-cases``
+     - A gate under a Metal1 plate of 20 um2 with no diffusion on its net (``plate``), and with a diode that only
+       Metal2 joins (``high_diode``), both written at run time; run in CI
+     - ``antenna: gate at (0.500, 0.250) um: Ant.b_Metal1, ratio 307.7 (and 6 later layers)`` for each, exit 1;
+       the case with a diode on the plate's Metal1 passes, and the kit's own deck, run by hand, passes ``high_diode``
+   * - ``tests/antenna/strict_antenna.py``, as ``make antenna-1.0`` runs it
+     - Release 1.0's final layout, not a made input: r23's build streamed it from ``7_2_shift.def``, whose sum is
+       r10's of ``7_eco.def``; the check fails on the release
+     - ``antenna: gate at (232.475, 1380.610) um: Ant.b_Metal3, ratio 269.0 (and 4 later layers)`` (track 7's SRAM)
+       and ``antenna: gate at (998.045, 1635.720) um: Ant.b_Metal3, ratio 200.5``, 4 gates, exit 1 (r23)
    * - bench ``servo`` of revision 1.4
      - Revision 1.4's copy with ``eco/r1_4/rtl.patch`` reversed, simulated as RTL (``servo_lap_unmended``)
      - ``second stripe 65600 samples after the first, GAP_MAX 200: FRAMING 0 after the second stripe, expected

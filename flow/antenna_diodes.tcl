@@ -1,6 +1,7 @@
 # Antenna diodes at the SRAMs, on a routed database: a diode beside each SRAM input pin and beside each cell
 # input that an SRAM output drives, unless a diode or the tie cell of a constant input already lies beside it,
-# then the nets that gained a diode are routed again. Every other cell keeps its
+# then the nets that gained a diode are routed again; with DIODE_LOW_LAYERS the guides of those into SRAM inputs
+# lie on Metal3 and below. Every other cell keeps its
 # master, place and orientation.
 #
 # The SRAM's own wire behind each input pin takes up to 41% of the kit's ratio of 200 (ANTENNAMAXAREACAR of
@@ -223,6 +224,47 @@ dict for {name net} $touched {
 }
 puts "diodes: [dict size $touched] nets to route ($rerouted had wires)"
 global_route -end_incremental -allow_congestion -verbose
+
+# The SRAM's own Metal2 and Metal3 behind an input pin can take more than the ratio on their own, so a diode
+# helps only if Metal3 or a lower layer joins it to the pin. With DIODE_LOW_LAYERS (pairs such as Metal4:Metal2)
+# the guides of the rerouted nets into SRAM inputs move from each upper layer to the lower one of the same
+# direction, so that the detailed router joins their pins, diodes and drivers on the lower layers. The router
+# may still leave a guide in places.
+set lowered 0
+if {[info exists ::env(DIODE_LOW_LAYERS)] && $::env(DIODE_LOW_LAYERS) ne ""} {
+  set tech [ord::get_db_tech]
+  set layer_map {}
+  foreach pair $::env(DIODE_LOW_LAYERS) {
+    lassign [split $pair :] upper lower
+    dict set layer_map $upper [$tech findLayer $lower]
+  }
+  set sram_nets {}
+  foreach iterm $macro_pins {
+    set net [$iterm getNet]
+    if {[dict exists $touched [$net getName]]} {
+      dict set sram_nets [$net getName] $net
+    }
+  }
+  dict for {name net} $sram_nets {
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      set via [$guide getViaLayer]
+      set via_name [expr {$via eq "NULL" ? "" : [$via getName]}]
+      if {![dict exists $layer_map $layer] && ![dict exists $layer_map $via_name]} {
+        continue
+      }
+      set new_layer [expr {[dict exists $layer_map $layer] ? [dict get $layer_map $layer] : [$guide getLayer]}]
+      set new_via [expr {[dict exists $layer_map $via_name] ? [dict get $layer_map $via_name] : $via}]
+      if {$new_via eq "NULL"} {
+        set new_via $new_layer
+      }
+      odb::dbGuide_create $net $new_layer $new_via [$guide getBox] [$guide isCongested]
+      odb::dbGuide_destroy $guide
+      incr lowered
+    }
+  }
+  puts "diodes: $lowered guides of [dict size $sram_nets] nets into SRAM inputs moved to lower layers"
+}
 
 # detailed route and antennas, as the flow runs them
 set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt -verbose 1]

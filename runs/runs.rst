@@ -222,3 +222,12 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (ECO route)
      - 0
      - 1,029,115
+   * - :doc:`r23_antenna`
+     - 8f8efff
+     - strict antenna check of releases 1.0 and 1.2, diode stage at the SRAMs (development, not signed off)
+     - +0.378
+     - 0
+     - +0.014 func fast
+     - 0 (ECO route)
+     - 0
+     - not read

@@ -8,7 +8,10 @@ register file holds the configuration, and a controller owns the ck_data root cl
 synchronizers. Clocks are ck_data (140 MHz), ck_servo (50 MHz) and pclk (40 MHz), in a functional and a scan shift
 mode. Release 1.3 is a 160 MHz speed grade of release 1.2 in the same outline, pins and supply straps. Revision 1.4
 mends the servo channel's burst framing, which in releases 1.0 to 1.3 takes the gap between two stripes of a burst
-modulo 65,536 samples, by a functional ECO of release 1.3's final layout.
+modulo 65,536 samples, by a functional ECO of release 1.3's final layout. Releases 1.0, 1.1 and 1.2 break the antenna rule at
+SRAM inputs, which sign-off's check does not see: the strict antenna check of the GDS (`make antenna-1.0`) finds
+a gate of track 7's SRAM at 269 against 200 on Metal3 in release 1.0 (run r23), on which revision 1.1 is a
+metal-only ECO, and a diode stage at the SRAMs is still in development (see Open).
 
 ![routed block](doc/images/dtp_routed.png) ![routed block, revision 1.2](doc/images/dtp_r1_2_routed.png) ![routed block, release 1.3](doc/images/dtp_r1_3_routed.png)
 
@@ -69,7 +72,7 @@ table against that database. Figures from r10; the trial run r09 on r08's layout
 | Slew, capacitance, fanout | Liberty limits | met | r10 |
 | Static IR drop | 3% per rail | passed (0.133%) | r10 |
 | Power on the workload | | 68.0 mW | r10 |
-| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna | r10 |
+| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna in sign-off's check (the strict antenna check fails, see Open) | r10 |
 | Bench, gate-level simulation, mutants, coverage | as 1.0 | passed on the patched copy | r10 |
 | Insertion delay and skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.504 / 0.472, ck_servo 2.444 / 0.390, pclk 2.422 / 0.391 ns | r10, clock report |
 | Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset (6,570 of 6,600 timed, none failing), SRAM hold +0.154 / +0.030 ns, floorplan with spares | r10 |
@@ -102,7 +105,7 @@ so the table's figures are r15's.
 | SRAM input hold, slow / fast | slack >= 0 | +0.270 / +0.042 ns | r15, `make sram-hold` |
 | Static IR drop | 3% per rail | 0.139% (1.67 mV) | r15, ir |
 | Power on the workload | | 68.9 mW | r15, power |
-| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna | r15 |
+| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna in sign-off's check (the strict antenna check fails, see Open) | r15 |
 | Bench, gate-level simulation, mutants, coverage | as 1.1 | passed (99.7% lines, 99.2% branches; mutants 29 of 30, 18 of 20) | r15 |
 | Project's checks | as 1.1 | passed: bench runs on the final netlist, scan (eight chains, 6,580 flops), four-state, latency, clock, reset, SRAM hold, floorplan with region densities | r15 |
 
@@ -190,8 +193,39 @@ excerpts of both layouts), the sign-off
 configuration `signoff/dtp_r1_1.toml`, the views of each revision (`make views`, `build/views/1.0` and
 `build/views/1.1`), the project's checks on each layout, and the documents of both revisions.
 
+Closed for the antenna work: the strict antenna check of a GDS with the SRAMs' own metal and gates
+(`tests/antenna/strict_antenna.py`: the kit's antenna deck, written at run time with a diffusion counted only on
+the layers that join it), run by the own checks of releases 1.0, 1.1 and 1.2, with its three small cases in CI
+(`make antenna-cases`: two fail, one passes) and `tests/antenna/locate.tcl`, which names the cell under each
+failing gate; the diode stage `flow/antenna_diodes.tcl` and its targets beside the releases (`make
+antenna-1.0-diodes`, `antenna-1.2-diodes`), with the picture of its diodes in one channel
+(`doc/images/dtp_diodes.png`); the record `runs/r23_antenna.rst`.
+
 Open:
 
+- **antenna ratio at the SRAMs' inputs** (run r23, builds of commits 892a316 and 8f8efff, `runs/r23_antenna.rst`).
+  On release 1.0's layout (r10's DEF, rebuilt in r23) the strict check
+  fails a gate of track 7's SRAM at 269.0 on Metal3 against the deck's limit of 200 (84.3 of it from Metal2 and
+  183.8 from Metal3, with no diffusion joined below Metal4), and a buffer, `place15756`, at 200.5. Revision 1.1 is
+  a metal-only ECO of that layout and was not measured here; a measurement outside the project found the same SRAM
+  gate (track 7's `B_ADDR[7]`, 270) in it. On release 1.2's layout (r15's DEF) it fails a gate of track 7's SRAM, nearest
+  `B_ADDR[5]`'s pin, at 236.3 on Metal3, and a buffer, `place15290`, at 200.7 on Metal4. Release 1.3 and
+  revision 1.4 were not measured here. The diode stage (547 diodes in release 1.0: at the 304 SRAM inputs that
+  logic drives, 115 constant inputs without a tie cell within 25 um and the 128 loads of the SRAMs' read data;
+  537 nets routed again, 0 router violations) removes the SRAM faults of the released layouts. Its first version
+  left a new one in release 1.0, at track 4's SRAM, 240.9 (82.4 from Metal2, 157.6 from Metal3), whose diode, 10
+  um from the pin, the router had joined from Metal4: the SRAM's own wire behind a pin needs a diffusion that
+  Metal3 or a lower layer joins. The stage now moves the global routing guides of the nets into SRAM inputs to Metal3 and
+  below (381 of release 1.0's 409 such nets then stay there, 28 still reach Metal4 or Metal5 in places); the
+  strict check then finds no SRAM gate, only the buffer at 200.5, and the flow's extraction gives
+  functional setup +0.376 / +1.756 ns and hold +0.097 / +0.031 ns (slow / fast), shift hold +0.259 / +0.078 ns,
+  no electrical miss. Revision 1.2's first-version result has no SRAM gate either (only its buffer at 200.7) but
+  one slew miss. No staged layout has been signed off, and the stage runs beside the releases (`make
+  antenna-1.0-diodes`, `antenna-1.2-diodes`; not yet run through these targets), so the released layouts stay as
+  signed off and fail `make antenna-1.0`, `-1.1` and `-1.2` (and so `make signoff`) as a listed miss. What
+  remains: the second version on revision 1.2, the stage into the release chains of 1.0 and 1.2 (revision 1.1
+  then follows on 1.0), sign-off and the project's checks of the three layouts, and the two buffers at 200.5 and
+  200.7, which the stage does not touch;
 - the correction clamp of `dtp_trim` with one bit changed in its compare (16379 for 16383) survives: it shows only
   when the correction sum is exactly 16380 to 16382, which no stream holds; a stimulus that sits on that value was
   tried and not found;
@@ -285,7 +319,8 @@ and every project check, the new four-state check among them, passing.
 ## Use
 
 Tools needed, all installed on the build machine: `signoff` (the project's sign-off, `signoff help`),
-OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog and Python 3. The kit is ihp-sg13g2 in
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and Python 3 with KLayout's
+module. The kit is ihp-sg13g2 in
 `$PDK_ROOT`.
 
 The test command, which CI runs through `.ci/run`:
@@ -294,7 +329,8 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the generated sources, runs `signoff run signoff/dtp.toml --only lock,design,bench,coverage,mutants`,
 applies the revision 1.1 patches and runs `signoff run signoff/dtp_r1_1.toml --only lock,design,bench`, runs the
-lock and design checks of `dtp_r1_2` and `dtp_r1_3` and the lock, design and bench checks of `dtp_r1_4`, then runs release 1.0's and revision 1.3's flows through
+lock and design checks of `dtp_r1_2` and `dtp_r1_3` and the lock, design and bench checks of `dtp_r1_4`, runs the
+strict antenna check's three cases (`make antenna-cases`), then runs release 1.0's and revision 1.3's flows through
 global placement side by side, each with the constraint, macro, supply, floorplan and scan checks and
 `signoff run --early` on its placed database. Release 1.2's placement is held by its DEF comparison in
 `make signoff`. It needs `patch`, which `.ci/run` installs if it is missing. It passed in a clean clone with an empty HOME
@@ -311,7 +347,8 @@ layout in `build/r1_4`; `make interfaces` for the interface slacks of a layout; 
 netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the four layouts
 (`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`, then `signoff-1.4`; revision 1.3's flow starts once release 1.0's layout
 is done, and no more than two sign-off runs go at once), each followed by the worst-path report and the project's
-checks on its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`, `own-checks-1.3`, `own-checks-1.4`), with
+checks on its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`, `own-checks-1.3`, `own-checks-1.4`; the
+first three end with the strict antenna check, which fails on those layouts), with
 the DEF comparison of releases 1.0, 1.1 (r10), 1.2 (r15), 1.3 (r20) and revision 1.4 (r22) (`make def-check`); `make scan-check`, `x-check`,
 `latency-check`, `bench-netlist`, `reset-report`, `clock-report`, `sram-hold`; `make negative-checks`, which runs
 each of those checks on a bad input; and `make timing-3_place` for the slow corner timing of a stage. Builds go to
