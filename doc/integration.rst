@@ -243,6 +243,14 @@ data, byte mask)                                                       use
 ``A_DOUT``                                            open             unused
 ====================================================  ===============  ==========================================
 
+The SRAM's own wire behind an input pin takes much of the antenna ratio: at the three address inputs measured in
+the GDS (run r23) 68 to 84 on Metal2 and 158 to 184 on Metal3, against the kit's limit of 200, while its LEF gives
+a partial metal area on Metal2 alone. A net into an SRAM input is safe only where a diffusion (a driver, tie cell
+or diode) is joined to the pin by Metal3 or a lower layer. Releases 1.0 and 1.2 break that rule at one input of
+track 7's SRAM, and revision 1.1 is a metal-only ECO of release 1.0; sign-off's antenna check does not see it, and
+the strict antenna check of the GDS does (``make antenna-1.0``, ``antenna-1.2``). A diode stage that mends it is in
+development and not yet in a released layout.
+
 Spare cells
 -----------
 

@@ -89,7 +89,8 @@ Revision 1.2::
       (957.725, 1677.285) place15290 sg13g2_buf_1: Ant.b_Metal4, ratio 200.7
 
 The SRAM gate lies nearest ``B_ADDR[5]``'s pin of track 7 (net ``net18253``), which the measurement outside the
-project also named, at 237. With the diodes no SRAM gate fails in revision 1.2; the buffer at 200.7 is the same
+project also named, at 237; at the Metal3 step its ratio adds 0.9 from Metal1, 68.3 from Metal2 and 167.1 from
+Metal3. With the diodes no SRAM gate fails in revision 1.2; the buffer at 200.7 is the same
 in both layouts. The two buffers over 200 (``place15756`` in release 1.0, ``place15290`` in 1.2) fail the deck's
 limit by under 0.4%, and the stage does not touch them, since an SRAM neither drives them nor is driven by them.
 

@@ -334,7 +334,8 @@ strict antenna check's three cases (`make antenna-cases`), then runs release 1.0
 global placement side by side, each with the constraint, macro, supply, floorplan and scan checks and
 `signoff run --early` on its placed database. Release 1.2's placement is held by its DEF comparison in
 `make signoff`. It needs `patch`, which `.ci/run` installs if it is missing. It passed in a clean clone with an empty HOME
-at commit 72e950c in 28.7 minutes (33.9 minutes at 1b2372b beside a sign-off run).
+at commit 804a401 in 31.4 minutes beside two layout runs (28.7 minutes at 72e950c); the later commits change the
+diode stage, which CI does not run, its settings and documents.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`; `make eco` for release 1.0's ECO stage
 on the routed database; `make r1_1-src`, `r1_1-synth`, `r1_1-cones` and `eco-r1_1` for revision 1.1's patched
