@@ -46,7 +46,7 @@ Figure                  1.0 released (r10)       1.0 with the diodes       1.2 r
 Setup, slow / fast      +0.379 / +1.761 ns       +0.378 / +1.757 ns        +0.539 / +1.750 ns       +0.539 / +1.751 ns
 Hold, slow / fast       +0.154 / +0.030 ns       +0.050 / +0.014 ns        +0.240 / +0.042 ns       +0.230 / +0.056 ns
 Shift hold, fast        +0.079 ns                +0.078 ns                 +0.081 ns                +0.074 ns
-Slew misses             0                        0                         0                        1 (slow, both modes)
+Slew misses             0                        0                         0                        1 (slow)
 ======================  =======================  ========================  =======================  ========================
 
 The released columns are the sign-off figures of r10 and r15. Release 1.0's functional hold at slow fell by
@@ -116,3 +116,19 @@ fast), shift setup +19.732 ns and hold +0.259 / +0.078 ns, no slew, capacitance 
 No SRAM gate fails; the buffer of the released layout is left, as before. In ``7_8_low.def`` 381 of the 409
 nets into SRAM inputs that gained a diode stay on Metal3 and below; the detailed router took the other 28 onto
 Metal4 or Metal5 in places, and the strict check passes them too.
+
+On revision 1.2 (``8_8_low.log``; the session ended with an error on a line after the outputs were written, since
+the script's comments were edited while it ran)::
+
+    diodes: 1440 SRAM inputs and 128 loads of SRAM outputs; 1029 served already, 539 diodes added
+    diodes: 945 guides of 402 nets into SRAM inputs moved to lower layers
+
+The detailed router ended with 0 violations. Functional ECO report: setup +0.539 / +1.749 ns, hold +0.239 /
++0.045 ns (slow / fast), and one slew miss at slow, track 3's SRAM ``A_ADDR[1]`` at 0.87 ns against the macro's
+0.60 ns (0.71 ns with the first version). The shift report was not run.
+The strict check (eight threads, 19 minutes)::
+
+    revision 1.2, second version (8_8_low.gds):
+      (957.725, 1677.285) place15290 sg13g2_buf_1: Ant.b_Metal4, ratio 200.7
+
+No SRAM gate fails; the buffer of the released layout is left.

@@ -197,9 +197,9 @@ Closed for the antenna work: the strict antenna check of a GDS with the SRAMs' o
 (`tests/antenna/strict_antenna.py`: the kit's antenna deck, written at run time with a diffusion counted only on
 the layers that join it), run by the own checks of releases 1.0, 1.1 and 1.2, with its three small cases in CI
 (`make antenna-cases`: two fail, one passes) and `tests/antenna/locate.tcl`, which names the cell under each
-failing gate; the diode stage `flow/antenna_diodes.tcl` and its targets beside the releases (`make
-antenna-1.0-diodes`, `antenna-1.2-diodes`), with the picture of its diodes in one channel
-(`doc/images/dtp_diodes.png`); the record `runs/r23_antenna.rst`.
+failing gate; the record `runs/r23_antenna.rst`. The diode stage `flow/antenna_diodes.tcl`, with its targets
+beside the releases (`make antenna-1.0-diodes`, `antenna-1.2-diodes`) and the picture of its diodes in the channel
+of tracks 6 and 7 (`doc/images/dtp_diodes.png`, first version on release 1.0), is in development (Open).
 
 Open:
 
@@ -219,11 +219,12 @@ Open:
   below (381 of release 1.0's 409 such nets then stay there, 28 still reach Metal4 or Metal5 in places); the
   strict check then finds no SRAM gate, only the buffer at 200.5, and the flow's extraction gives
   functional setup +0.376 / +1.756 ns and hold +0.097 / +0.031 ns (slow / fast), shift hold +0.259 / +0.078 ns,
-  no electrical miss. Revision 1.2's first-version result has no SRAM gate either (only its buffer at 200.7) but
-  one slew miss. No staged layout has been signed off, and the stage runs beside the releases (`make
+  no electrical miss. On revision 1.2 the same holds (only its buffer at 200.7 is left), but its
+  extraction shows a slew miss at track 3's SRAM `A_ADDR[1]`, 0.87 against 0.60 ns, which an ECO repair still
+  has to mend. No staged layout has been signed off, and the stage runs beside the releases (`make
   antenna-1.0-diodes`, `antenna-1.2-diodes`; not yet run through these targets), so the released layouts stay as
   signed off and fail `make antenna-1.0`, `-1.1` and `-1.2` (and so `make signoff`) as a listed miss. What
-  remains: the second version on revision 1.2, the stage into the release chains of 1.0 and 1.2 (revision 1.1
+  remains: the slew repair on revision 1.2, the stage into the release chains of 1.0 and 1.2 (revision 1.1
   then follows on 1.0), sign-off and the project's checks of the three layouts, and the two buffers at 200.5 and
   200.7, which the stage does not touch;
 - the correction clamp of `dtp_trim` with one bit changed in its compare (16379 for 16383) survives: it shows only
