@@ -87,12 +87,27 @@ $(R12_RESULTS)/7_6_func.odb: $(R12_RESULTS)/7_5_skew.odb
 	$(call r12_eco,7_6_report_func,report,func,7_5_skew.odb)
 	$(call r12_eco,7_6_func,repair,func,7_5_skew.odb,7_6_func.odb)
 
-$(R12_RESULTS)/8_eco.odb: $(R12_RESULTS)/7_6_func.odb
+$(R12_RESULTS)/7_7_shift.odb: $(R12_RESULTS)/7_6_func.odb
 	$(call r12_eco,7_7_report_shift,report,shift,7_6_func.odb)
-	$(call r12_eco,7_7_shift,repair,shift,7_6_func.odb,8_eco.odb)
+	$(call r12_eco,7_7_shift,repair,shift,7_6_func.odb,7_7_shift.odb)
+
+# antenna diodes at the SRAMs, as release 1.0's last stage; DIODE_PINS_1.2 names the one cell input that the
+# strict antenna check still found over the limit after it (200.7 on Metal4, runs/r23_antenna.rst)
+DIODE_PINS_1.2 = place15290/A
+$(eval $(call stamp,r1_2_diodes,flow/antenna_diodes.tcl))
+
+$(R12_RESULTS)/7_8_diodes.odb: $(R12_RESULTS)/7_7_shift.odb $(STAMPS)/r1_2_diodes.sha256
+	$(R12_ORFS) run RUN_SCRIPT=flow/antenna_diodes.tcl RUN_LOG_NAME_STEM=7_8_diodes DIODE_INPUT=7_7_shift.odb \
+		DIODE_OUTPUT=7_8_diodes.odb $(DIODE_SETTINGS) DIODE_PINS="$(DIODE_PINS_1.2)"
+	$(call r12_eco,7_8_report_diodes,report,func,7_8_diodes.odb)
+
+$(R12_RESULTS)/8_eco.odb: $(R12_RESULTS)/7_8_diodes.odb
+	$(R12_ORFS) run RUN_SCRIPT=flow/antenna_diodes.tcl RUN_LOG_NAME_STEM=7_9_slew DIODE_STEP=slew \
+		DIODE_INPUT=7_8_diodes.odb DIODE_OUTPUT=8_eco.odb $(DIODE_SETTINGS) DIODE_PINS="$(DIODE_PINS_1.2)"
 	$(call r12_eco,8_1_report_func,report,func,8_eco.odb)
 	$(call r12_eco,8_1_report_shift,report,shift,8_eco.odb)
-	@grep -h "^eco: [78]_[a-z0-9_]* " $(R12_LOGS)/7_6_report_*.log $(R12_LOGS)/8_1_report_*.log
+	@grep -h "^eco: [78]_[a-z0-9_]* " $(R12_LOGS)/7_6_report_*.log $(R12_LOGS)/7_8_report_diodes.log \
+		$(R12_LOGS)/8_1_report_*.log
 
 $(R12_RESULTS)/8_eco.gds: $(R12_RESULTS)/8_eco.odb
 	$(R12_ORFS) do-klayout_tech do-klayout
@@ -170,7 +185,7 @@ own-checks-1.2: $(R12_FINAL_NETLIST) $(R11_SRC)/design.json
 $(SIGNOFF_STATUS)/dtp_r1_2: $(R12_RESULTS)/8_eco.gds views-1.2 $(R11_SRC)/design.json FORCE
 	mkdir -p $(@D)
 	status=0; \
-	$(MAKE) def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r15_def.sha256 || status=1; \
+	$(MAKE) def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r24_def.sha256 || status=1; \
 	signoff run signoff/dtp_r1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	echo $$status > $@
 

@@ -193,7 +193,7 @@ build_and_run() {
       test "$(diff "$results_r1_2/8_eco.def" "$work/$case/build/r1_2/flow/results/ihp-sg13g2/dtp/base/8_eco.def" \
         | grep -c '^>')" -eq 1 || return 1
       expect='8_eco.def: FAILED'
-      run_make def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r15_def.sha256
+      run_make def-check DEF_CHECK=8_eco.def DEF_SUMS=runs/r24_def.sha256
       ;;
     def_changed_r1_3)
       tree "$case"
