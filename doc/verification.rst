@@ -403,9 +403,9 @@ gate only on the layers whose metal joins them, and holds the cumulative ratio o
 the deck's limit without a diode (200), with the SRAMs' own metal and gates in the GDS. It prints each failing gate
 with the first layer on which it fails and its ratio there, and exits with 1 on any marker and with 2 when the deck
 cannot run or its report lacks a section. ``make antenna-1.0``, ``antenna-1.1`` and ``antenna-1.2`` run it on the
-final GDS of each layout as part of their own checks, with 4 threads; it fails on release 1.0's layout (run r23),
-a listed miss. ``make antenna-1.0-diodes`` and ``antenna-1.2-diodes`` run it on the result of the diode stage
-(``flow/antenna_diodes.tcl``), which is in development beside the releases. ``tests/antenna/locate.tcl`` names the cell
+final GDS of each layout as part of their own checks, with 4 threads. It failed on the layouts before the antenna
+stage (run r23), and the stage (``flow/antenna_diodes.tcl``) is now the last step of release 1.0's and revision
+1.2's chains (run r24). ``tests/antenna/locate.tcl`` names the cell
 under each failing gate, and for an SRAM its input pins nearest the gate.
 
 ``make antenna-cases``, part of CI, writes three small layouts at run time (``tests/antenna/make_case.py``): one
@@ -500,8 +500,8 @@ name them to make with ``-o``, so that no flow step runs and none can write to t
      - ``antenna: gate at (0.500, 0.250) um: Ant.b_Metal1, ratio 307.7 (and 6 later layers)`` for each, exit 1;
        the case with a diode on the plate's Metal1 passes, and the kit's own deck, run by hand, passes ``high_diode``
    * - ``tests/antenna/strict_antenna.py``, as ``make antenna-1.0`` runs it
-     - Release 1.0's final layout, not a made input: r23's build streamed it from ``7_2_shift.def``, whose sum is
-       r10's of ``7_eco.def``; the check fails on the release
+     - Release 1.0's layout before the antenna stage, not a made input: r23's build streamed it from
+       ``7_2_shift.def``, whose sum is r10's of ``7_eco.def``
      - ``antenna: gate at (232.475, 1380.610) um: Ant.b_Metal3, ratio 269.0 (and 4 later layers)`` (track 7's SRAM)
        and ``antenna: gate at (998.045, 1635.720) um: Ant.b_Metal3, ratio 200.5``, 4 gates, exit 1 (r23)
    * - bench ``servo`` of revision 1.4
@@ -602,19 +602,22 @@ The clock report failed on revision 1.2's first routed layout (run r13: ck_data 
 led to the revision's clock skew stage, and passed on the layout after it (run r14: 0.459 ns) and in the release run r15, which rebuilt that layout from a
 clean checkout.
 
-``make signoff`` compares release 1.0's ``7_eco.def`` and revision 1.1's ``8_r1_1.def`` with the sha256 sums of run
-r10 in ``runs/r10_def.sha256`` (``make def-check``), since both must be rebuilt byte for byte beside revision 1.2.
-The check is the ``def_changed`` case of the table above; both passed in r13 and in the release run r15. Since
-release 1.2, ``make signoff`` also compares revision 1.2's ``8_eco.def`` with run r15's sum in
-``runs/r15_def.sha256``, with the same target; that was seen to pass on r15's build and to fail on a copy of the DEF
-with one line added, run by hand, and is not a case of ``make negative-checks``. It passed inside ``make signoff``
-in run r16.
+``make signoff`` compares release 1.0's ``7_eco.def``, revision 1.1's ``8_r1_1.def`` and revision 1.2's
+``8_eco.def`` with the sha256 sums of run r24 in ``runs/r24_def.sha256`` (``make def-check``), since each must be
+rebuilt byte for byte; before the antenna stage they were r10's (``runs/r10_def.sha256``) and r15's
+(``runs/r15_def.sha256``). The check is the ``def_changed`` case of the table above and ``def_changed_r1_2``
+below; against the earlier sums it passed in r13, r15, r16, r20 and r21.
 
 ``make worst-paths-1.0`` (and ``-1.1``, ``-1.2``) reports the worst path of every path group, setup at slow and
 hold at fast in both modes, from sign-off's extraction of the final layout, since sign-off's own reports keep five
 paths a group. On r10's release 1.0 layout each mode's worst slack equalled sign-off's within 1 ps. The report
 stops on a missing database, SDC or SPEF and on a SPEF that leaves a loaded net unannotated (seen with the last
-200 nets cut from a copy of the slow SPEF), and its summary stops on a missing or unfinished log.
+200 nets cut from a copy of the slow SPEF), and its summary stops on a missing or unfinished log. It also stops
+when the worst of its groups differs from the design's worst slack by more than 1e-5 ns, since a group would then
+be left out; a path's slack property is single precision, and with 1e-6 ns the guard failed on r24's release 1.0
+in shift at slow (19.731667 against 19.7316657 ns). By hand on that layout, a copy that leaves out the clock
+groups failed (``worst setup slack 19.731665748697235 is in none of the groups asynchronous {path delay} {gated
+clock}``).
 
 Revision 1.3
 ------------
@@ -642,7 +645,8 @@ revision 1.3's development layout with an SDC copy that drops the ADC input dela
 has no path``).
 
 Since revision 1.3, ``make negative-checks`` also compares a copy of release 1.2's ``8_eco.def`` with one
-placement changed against run r15's sum (``def_changed_r1_2``: ``8_eco.def: FAILED``).
+placement changed against the release's sum (``def_changed_r1_2``: ``8_eco.def: FAILED``; run r15's sum until
+r24, r24's since).
 
 ``make signoff`` also compares revision 1.3's ``8_eco.def`` with the sum of the release run r20 in
 ``runs/r20_def.sha256``, after the four layouts are signed off. The run r21, one uninterrupted ``make signoff``,

@@ -111,9 +111,10 @@ foreach group $groups {
   report_checks -path_delay $side -path_group [list $group] -group_path_count 1 -format full_clock_expanded -digits 3
 }
 
-# The groups' worst must be the design's, or a group was left out.
+# The groups' worst must be the design's, or a group was left out. A path's slack property is held in single
+# precision (about 2e-6 ns apart at a slack of 20 ns), so the two agree to within 1e-5 ns.
 set worst [sta::worst_slack -$side]
-if {![llength $slacks] || abs([tcl::mathfunc::min {*}$slacks] - $worst) > 1e-6} {
+if {![llength $slacks] || abs([tcl::mathfunc::min {*}$slacks] - $worst) > 1e-5} {
   error "worst paths: worst $check slack $worst is in none of the groups $groups"
 }
 
