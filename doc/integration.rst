@@ -8,7 +8,10 @@ insertion delay. Ports and registers are described in :doc:`interface`, behaviou
 
 Figures below are those of release 1.0 and come from its run r08 (``runs/r08_release.rst``), on the final layout of
 that run (``7_eco``) and the flow's own extraction of it, unless a table names another source. Revision 1.1 is the
-same block with its routing changed (see Revision 1.1).
+same block with its routing changed (see Revision 1.1). Since run r24 the layouts of releases 1.0, 1.1 and 1.2
+carry antenna diodes at the SRAMs (SRAM pins below); r24's sign-off figures of those layouts are in the README
+(``runs/r24_antenna_release.rst``). For release 1.0 its slacks and clock figures differ from r08's by at most 6
+ps, except the functional hold at slow (+0.097 ns, against +0.154 ns in r08), and its power is 68.03 mW.
 
 Outline
 -------
@@ -246,10 +249,14 @@ data, byte mask)                                                       use
 The SRAM's own wire behind an input pin takes much of the antenna ratio: at the three address inputs measured in
 the GDS (run r23) 68 to 84 on Metal2 and 158 to 184 on Metal3, against the kit's limit of 200, while its LEF gives
 a partial metal area on Metal2 alone. A net into an SRAM input is safe only where a diffusion (a driver, tie cell
-or diode) is joined to the pin by Metal3 or a lower layer. Releases 1.0 and 1.2 break that rule at one input of
-track 7's SRAM, and revision 1.1 is a metal-only ECO of release 1.0; sign-off's antenna check does not see it, and
-the strict antenna check of the GDS does (``make antenna-1.0``, ``antenna-1.2``). A diode stage that mends it is in
-development and not yet in a released layout.
+or diode) is joined to the pin by Metal3 or a lower layer. The layouts before the antenna stage broke that rule at
+one input of track 7's SRAM in releases 1.0 and 1.2 (revision 1.1 is a metal-only ECO of release 1.0), which
+sign-off's antenna check does not see and the strict antenna check of the GDS does (``make antenna-1.0``,
+``antenna-1.1``, ``antenna-1.2``). The stage ``flow/antenna_diodes.tcl``, the last step of release 1.0's and
+revision 1.2's chains, puts an ``sg13g2_antennanp`` within 25 um of each SRAM input and each load of an SRAM output
+(unless a tie cell or diode already lies there) and routes the nets into SRAM inputs on Metal3 and below where the
+router allows (run r24). An integrator who reroutes a net into an SRAM input keeps its diode on that net and joins
+it on Metal3 or lower.
 
 Spare cells
 -----------
@@ -389,7 +396,8 @@ Hand-off views
 ``make views`` writes the views below for each revision into ``build/views/1.0``, ``1.1``, ``1.2``, ``1.3`` and
 ``1.4``.
 The views of release 1.0 were written from the final layout of r08, and those of the four revisions again in the
-release runs r20 and r21 (the same layouts).
+release runs r20 and r21 (the same layouts). Run r24 wrote the views of 1.0, 1.1 and 1.2 again from their layouts
+with the antenna stage.
 
 ======================================  ==============================================================
 File                                    Content

@@ -695,8 +695,9 @@ or a failing test, given in its commit and in the run record that follows it.
 Revisions
 ---------
 
-Release 1.0 is the layout of run r08 (commit c20ff83). Revision 1.1 is made from that layout by a metal-only change
-with spare cells, and its RTL is that of 1.0 with two constants changed:
+Release 1.0 is the layout of run r08 (commit c20ff83), to which run r24 (commit dbcbc18) added antenna diodes at
+the SRAMs as the last stage of its chain. Revision 1.1 is made from that layout by a metal-only change with spare
+cells, and its RTL is that of 1.0 with two constants changed:
 
 ==========================  ====================  ====================
 Constant                    1.0                   1.1
@@ -713,7 +714,7 @@ restarts the enabled tracks as in 1.0. Ports, registers, latencies and throughpu
 
 Revision 1.2 has the RTL and function of 1.1 and is laid out again from 1.1's synthesis in a smaller outline
 (Revision 1.2 floorplan). Its ports, registers, latencies and throughput are those of 1.1. It was released as
-release 1.2 by run r15 at commit 4f026d1.
+release 1.2 by run r15 at commit 4f026d1, and its layout got the same antenna stage in run r24.
 
 Revision 1.3 has the RTL and function of 1.1 with ck_data at 160 MHz in 1.2's outline (Revision 1.3 speed grade).
 Its ports, registers and latencies in cycles are those of 1.1, and its throughput is eight samples per 6.25 ns.

@@ -645,8 +645,9 @@ revision 1.3's development layout with an SDC copy that drops the ADC input dela
 has no path``).
 
 Since revision 1.3, ``make negative-checks`` also compares a copy of release 1.2's ``8_eco.def`` with one
-placement changed against the release's sum (``def_changed_r1_2``: ``8_eco.def: FAILED``; run r15's sum until
-r24, r24's since).
+placement changed against the release's sum (``def_changed_r1_2``: ``8_eco.def: FAILED``), r15's sum until r24
+and r24's since. With r24's sums ``def_changed`` and ``def_changed_r1_2`` were run by hand
+(``tests/negative/run.sh def_changed def_changed_r1_2``) and both failed as expected.
 
 ``make signoff`` also compares revision 1.3's ``8_eco.def`` with the sum of the release run r20 in
 ``runs/r20_def.sha256``, after the four layouts are signed off. The run r21, one uninterrupted ``make signoff``,

@@ -231,3 +231,14 @@ otherwise; ``shift`` slacks are in the records.
      - 0 (ECO route)
      - 0
      - not read
+   * - :doc:`r24_antenna_release`
+     - dbcbc18
+     - antenna stage in the chains of releases 1.0 and 1.2 (1.1 on 1.0): the three layouts rebuilt from r23's
+       databases before the stage, SIGNOFF PASS for dtp, dtp_r1_1 and dtp_r1_2, strict antenna check 0 markers on
+       each; release 1.0's figures here
+     - +0.376
+     - 0
+     - +0.031 func fast
+     - 0 (ECO route)
+     - 0
+     - 1,023,490

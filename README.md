@@ -8,10 +8,12 @@ register file holds the configuration, and a controller owns the ck_data root cl
 synchronizers. Clocks are ck_data (140 MHz), ck_servo (50 MHz) and pclk (40 MHz), in a functional and a scan shift
 mode. Release 1.3 is a 160 MHz speed grade of release 1.2 in the same outline, pins and supply straps. Revision 1.4
 mends the servo channel's burst framing, which in releases 1.0 to 1.3 takes the gap between two stripes of a burst
-modulo 65,536 samples, by a functional ECO of release 1.3's final layout. Releases 1.0, 1.1 and 1.2 break the antenna rule at
-SRAM inputs, which sign-off's check does not see: the strict antenna check of the GDS (`make antenna-1.0`) finds
-a gate of track 7's SRAM at 269 against 200 on Metal3 in release 1.0 (run r23), on which revision 1.1 is a
-metal-only ECO, and a diode stage at the SRAMs is still in development (see Open).
+modulo 65,536 samples, by a functional ECO of release 1.3's final layout. Releases 1.0, 1.1 and 1.2 carry
+antenna diodes at the SRAMs since run r24: their layouts before that broke the antenna rule at SRAM inputs, which
+sign-off's check does not see and the strict antenna check of the GDS (`make antenna-1.0`) does (a gate of track
+7's SRAM at 269 against 200 on Metal3 in release 1.0, run r23). The antenna stage `flow/antenna_diodes.tcl` is now
+the last step of the chains of release 1.0 and revision 1.2, and revision 1.1's ECO follows on release 1.0's
+layout.
 
 ![routed block](doc/images/dtp_routed.png) ![routed block, revision 1.2](doc/images/dtp_r1_2_routed.png) ![routed block, release 1.3](doc/images/dtp_r1_3_routed.png)
 
@@ -22,11 +24,39 @@ has the same picture; its changed wires alone are in `doc/images/dtp_r1_1_change
 layout, which release runs r15, r20 and r21 rebuilt byte for byte) at the same scale (1210.6 by 1814.4 um): the same
 arrangement with narrower channels and a shorter north band. Right, release 1.3 (run r20, rebuilt byte for byte in r21 and r22) in the same outline.
 Revision 1.4 has release 1.3's picture; its 238 new cells alone, in green, lie in the north band by the servo
-channels in `doc/images/dtp_r1_4_changes.png`.
+channels in `doc/images/dtp_r1_4_changes.png`. The pictures of releases 1.0 and 1.2 show their layouts before the
+antenna stage, which adds only diodes and one buffer; the diodes of r24's release 1.0 in the channel of tracks 6
+and 7, in green, are in `doc/images/dtp_diodes.png`.
 
 ## Targets and results
 
-**Release 1.0: run r08 on commit c20ff83, SIGNOFF PASS** (`make signoff` from a clean checkout with an empty
+**Releases 1.0, 1.1 and 1.2 with the antenna stage: run r24 on commit dbcbc18, SIGNOFF PASS** for `dtp` (29
+checks passed), `dtp_r1_1` (30, with its frozen check against release 1.0's new layout) and `dtp_r1_2` (29), each
+followed by its worst-path report and the project's checks, which passed on all three layouts, the strict antenna
+check among them (`runs/r24_antenna_release.rst`). `make signoff-1.0` stopped first on the worst-path report's own
+guard, which read a single-precision slack too strictly; commit 6e9a9c9 mended it, and that report and revision
+1.1's, with revision 1.1's project checks, then ran by their own targets on the same build. These are the layouts
+that the three levels hand off: the earlier ones (r10's for 1.0 and 1.1, r15's for 1.2) with the antenna stage at
+the end of the chain and, for 1.1, its ECO again on top. The tables after this one give each level's figures
+before the stage. The RTL and floorplan are unchanged, and every cell that was there keeps its master and place;
+the nets that gained a diode, the SRAMs' clock nets among them, were routed again.
+
+| Target | Limit | 1.0 | 1.1 | 1.2 | Run |
+|---|---|---|---|---|---|
+| Strict antenna check (SRAMs' own metal and gates) | no gate over 200 | 0 gates | 0 gates | 0 gates | r24, `make antenna-1.0`, `-1.1`, `-1.2` |
+| Cells added by the stage | | 548 diodes | 1.0's | 540 diodes, 1 buffer | r24 |
+| Setup, func, slow / fast | slack >= 0 | +0.376 / +1.755 ns | +0.377 / +1.756 ns | +0.539 / +1.748 ns | r24 |
+| Hold, func, slow / fast | slack >= 0 | +0.097 / +0.031 ns | +0.098 / +0.031 ns | +0.240 / +0.051 ns | r24 |
+| Setup, shift, slow | slack >= 0 | +19.732 ns | +19.727 ns | +19.121 ns | r24 |
+| Hold, shift, slow / fast | slack >= 0 | +0.259 / +0.078 ns | +0.260 / +0.078 ns | +0.240 / +0.076 ns | r24 |
+| Slew, capacitance, fanout | Liberty limits | met (worst slew 0.526 ns at an SRAM address pin, limit 0.595) | met (as 1.0) | met (worst slew 0.582 ns at track 5's SRAM `A_ADDR[0]`, limit 0.595) | r24 |
+| Static IR drop | 3% per rail | 0.133% | 0.133% | 0.139% | r24 |
+| Power on the workload | | 68.0 mW | 68.0 mW | 68.9 mW | r24 |
+| DRC, LVS, sign-off's antenna check | none | 0, clean, none | 0, clean, none | 0, clean, none | r24 |
+| Mutants; coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 18 of 20; 99.7% lines, 99.2% branches | 29 of 30, 18 of 20; 99.7%, 99.2% | 29 of 30, 18 of 20; 99.7%, 99.2% | r24 |
+| Project's checks | as before the stage | passed: bench runs on the final netlist, scan, four-state, latency 7 / 8 / 8 and 19 + 5..6, floorplan, clock (ck_data 2.505 / 0.477 ns), reset (6,570 of 6,600 timed, none failing), SRAM hold +0.097 / +0.031 ns, strict antenna | passed: the same list, apb on the netlist too; ck_data 2.505 / 0.476 ns, SRAM hold +0.098 / +0.031 ns | passed: the same list; ck_data 2.627 / 0.473 ns, SRAM hold +0.250 / +0.051 ns | r24 |
+
+**Release 1.0: run r08 on commit c20ff83, SIGNOFF PASS** (the layout before the antenna stage) (`make signoff` from a clean checkout with an empty
 build, 28 checks passed, and every one of the project's checks passed). Figures come from r08; each run record in
 `runs/` gives its commit.
 
@@ -52,7 +82,7 @@ build, 28 checks passed, and every one of the project's checks passed). Figures 
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | r08 |
 | Coverage | 90% lines and branches | 99.7% lines, 99.2% branches | r08 |
 
-**Revision 1.1: run r10 on commit 1a34f46, SIGNOFF PASS** for `dtp_r1_1` (29 checks passed) beside SIGNOFF PASS
+**Revision 1.1: run r10 on commit 1a34f46, SIGNOFF PASS** (the layout before the antenna stage) for `dtp_r1_1` (29 checks passed) beside SIGNOFF PASS
 for `dtp` (28), from one `make signoff` of both revisions from a clean checkout with an empty build, with every one
 of the project's checks passing on both layouts. A metal-only ECO on the release 1.0 layout: `ID` reads 0x44545032 and
 `TRACK_ENABLE` resets to 0, so software enables the tracks after `por_n` (`doc/interface.rst`). The RTL, model,
@@ -72,12 +102,12 @@ table against that database. Figures from r10; the trial run r09 on r08's layout
 | Slew, capacitance, fanout | Liberty limits | met | r10 |
 | Static IR drop | 3% per rail | passed (0.133%) | r10 |
 | Power on the workload | | 68.0 mW | r10 |
-| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna in sign-off's check (the strict antenna check fails, see Open) | r10 |
+| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna in sign-off's check (the strict antenna check failed on this layout in r23; r24's layout passes it) | r10 |
 | Bench, gate-level simulation, mutants, coverage | as 1.0 | passed on the patched copy | r10 |
 | Insertion delay and skew, slow | 2.7 ns; 0.5 / 0.8 ns | ck_data 2.504 / 0.472, ck_servo 2.444 / 0.390, pclk 2.422 / 0.391 ns | r10, clock report |
 | Project's checks | as 1.0 | passed: bench runs on the final netlist, scan, four-state, latency 7 / 19+5, clock, reset (6,570 of 6,600 timed, none failing), SRAM hold +0.154 / +0.030 ns, floorplan with spares | r10 |
 
-**Release 1.2: run r15 on commit 4f026d1, SIGNOFF PASS** (again in r20 and r21) for `dtp_r1_2` (`make signoff` of the three layouts
+**Release 1.2: run r15 on commit 4f026d1, SIGNOFF PASS** (again in r20 and r21; the layout before the antenna stage) for `dtp_r1_2` (`make signoff` of the three layouts
 from a clean checkout with an empty build, 178 minutes: SIGNOFF PASS for `dtp` with 28 checks, `dtp_r1_1` with 29
 and `dtp_r1_2` with 28, the DEF comparison of releases 1.0 and 1.1 passed, and every one of the project's checks
 passed on all three layouts). Revision 1.1's function laid out again in a die of 2,196,440 um2 (85% of release
@@ -105,7 +135,7 @@ so the table's figures are r15's.
 | SRAM input hold, slow / fast | slack >= 0 | +0.270 / +0.042 ns | r15, `make sram-hold` |
 | Static IR drop | 3% per rail | 0.139% (1.67 mV) | r15, ir |
 | Power on the workload | | 68.9 mW | r15, power |
-| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna in sign-off's check (the strict antenna check fails, see Open) | r15 |
+| DRC and LVS | none | 0 DRC markers, LVS clean, no antenna in sign-off's check (the strict antenna check failed on this layout in r23; r24's layout passes it) | r15 |
 | Bench, gate-level simulation, mutants, coverage | as 1.1 | passed (99.7% lines, 99.2% branches; mutants 29 of 30, 18 of 20) | r15 |
 | Project's checks | as 1.1 | passed: bench runs on the final netlist, scan (eight chains, 6,580 flops), four-state, latency, clock, reset, SRAM hold, floorplan with region densities | r15 |
 
@@ -141,7 +171,7 @@ stages).
 | Utilization at floorplan; routed | | 62.1%; 69.2% | r20 |
 | Static IR drop | 3% per rail | 0.132% (1.59 mV) | r20, ir |
 | Power on the workload | | 75.3 mW | r20, power |
-| DRC, LVS, antenna | none | 0, clean, none | r20 |
+| DRC, LVS, antenna | none | 0, clean, none in sign-off's check (the strict antenna check was not run, see Open) | r20 |
 | Global route overflow | 0 | 0 | r20 |
 
 **Revision 1.4: run r22 on commit 223de76, SIGNOFF PASS** for `dtp_r1_4` (30 checks passed), release 1.3 with the
@@ -168,7 +198,7 @@ with the recipe of commit 1b2372b.
 | Trim loop; feedforward | 8 cycles; 40 ck_servo + 6 ck_data periods | 7, 8, 8; 19 ck_servo + 5 or 6 ck_data, 405.8 to 417.1 ns | r22, `make latency-check` at 6250 ps |
 | Bench | every run passes | nine runs on the RTL (sign-off); restart from three seeds, resets, crossings, apb and servo on the final netlist | r22 |
 | Static IR drop; power on the workload | 3% per rail | 0.132% (1.59 mV); 75.3 mW | r22 |
-| DRC, LVS, antenna | none | 0, clean, none | r22 |
+| DRC, LVS, antenna | none | 0, clean, none in sign-off's check (the strict antenna check was not run, see Open) | r22 |
 | Mutants; coverage | 26 of 30, 14 of 20; 90% | 29 of 30, 18 of 20; 99.7% lines, 99.3% branches | r22 |
 
 ## State
@@ -197,36 +227,25 @@ Closed for the antenna work: the strict antenna check of a GDS with the SRAMs' o
 (`tests/antenna/strict_antenna.py`: the kit's antenna deck, written at run time with a diffusion counted only on
 the layers that join it), run by the own checks of releases 1.0, 1.1 and 1.2, with its three small cases in CI
 (`make antenna-cases`: two fail, one passes) and `tests/antenna/locate.tcl`, which names the cell under each
-failing gate; the record `runs/r23_antenna.rst`. The diode stage `flow/antenna_diodes.tcl`, with its targets
-beside the releases (`make antenna-1.0-diodes`, `antenna-1.2-diodes`) and the picture of its diodes in the channel
-of tracks 6 and 7 (`doc/images/dtp_diodes.png`, first version on release 1.0), is in development (Open).
+failing gate; the antenna stage `flow/antenna_diodes.tcl` as the last step of release 1.0's and revision 1.2's
+chains: its place step puts a diode beside each SRAM input, each load of an SRAM output and each input named in
+`DIODE_PINS`, and moves the global routing guides of the nets into SRAM inputs to Metal3 and below; its slew step
+buffers each pin that the rerouted nets leave over its slew or capacitance limit, with that pin's diodes on the
+buffer's net. Run r24 (`runs/r24_antenna_release.rst`) rebuilt the three layouts with it and signed each off; the
+strict check finds no gate over the limit in any of them, and `runs/r24_def.sha256` holds their DEF sums. The
+picture of the diodes in the channel of tracks 6 and 7 of r24's release 1.0 is `doc/images/dtp_diodes.png`; run
+r23 (`runs/r23_antenna.rst`) measured the layouts before the stage.
 
 Open:
 
-- **antenna ratio at the SRAMs' inputs** (run r23, builds of commits 892a316 and 8f8efff, `runs/r23_antenna.rst`).
-  On release 1.0's layout (r10's DEF, rebuilt in r23) the strict check
-  fails a gate of track 7's SRAM at 269.0 on Metal3 against the deck's limit of 200 (84.3 of it from Metal2 and
-  183.8 from Metal3, with no diffusion joined below Metal4), and a buffer, `place15756`, at 200.5. Revision 1.1 is
-  a metal-only ECO of that layout and was not measured here; a measurement outside the project found the same SRAM
-  gate (track 7's `B_ADDR[7]`, 270) in it. On release 1.2's layout (r15's DEF) it fails a gate of track 7's SRAM, nearest
-  `B_ADDR[5]`'s pin, at 236.3 on Metal3, and a buffer, `place15290`, at 200.7 on Metal4. Release 1.3 and
-  revision 1.4 were not measured here. The diode stage (547 diodes in release 1.0: at the 304 SRAM inputs that
-  logic drives, 115 constant inputs without a tie cell within 25 um and the 128 loads of the SRAMs' read data;
-  537 nets routed again, 0 router violations) removes the SRAM faults of the released layouts. Its first version
-  left a new one in release 1.0, at track 4's SRAM, 240.9 (82.4 from Metal2, 157.6 from Metal3), whose diode, 10
-  um from the pin, the router had joined from Metal4: the SRAM's own wire behind a pin needs a diffusion that
-  Metal3 or a lower layer joins. The stage now moves the global routing guides of the nets into SRAM inputs to Metal3 and
-  below (381 of release 1.0's 409 such nets then stay there, 28 still reach Metal4 or Metal5 in places); the
-  strict check then finds no SRAM gate, only the buffer at 200.5, and the flow's extraction gives
-  functional setup +0.376 / +1.756 ns and hold +0.097 / +0.031 ns (slow / fast), shift hold +0.259 / +0.078 ns,
-  no electrical miss. On revision 1.2 the same holds (only its buffer at 200.7 is left), but its
-  extraction shows a slew miss at track 3's SRAM `A_ADDR[1]`, 0.87 against 0.60 ns, which an ECO repair still
-  has to mend. No staged layout has been signed off, and the stage runs beside the releases (`make
-  antenna-1.0-diodes`, `antenna-1.2-diodes`; not yet run through these targets), so the released layouts stay as
-  signed off and fail `make antenna-1.0`, `-1.1` and `-1.2` (and so `make signoff`) as a listed miss. What
-  remains: the slew repair on revision 1.2, the stage into the release chains of 1.0 and 1.2 (revision 1.1
-  then follows on 1.0), sign-off and the project's checks of the three layouts, and the two buffers at 200.5 and
-  200.7, which the stage does not touch;
+- release 1.3 and revision 1.4 have not been measured with the strict antenna check. Their chains have no
+  antenna stage, so they may carry the same kind of fault at the SRAM inputs as the earlier layouts did;
+- `DIODE_PINS` names the two buffer inputs that the strict check still failed after the stage in r23
+  (`place15756/A` in release 1.0 at 200.5, `place15290/A` in revision 1.2 at 200.7) by their instance names in
+  those layouts; the stage stops when a named pin is missing, so a change before it needs the strict check run
+  again and the list renewed;
+- r24 started from r23's databases before the stage (their DEF sums are r10's and r15's), not from an empty
+  build, and was not one `make signoff` of the five layouts: releases 1.3 and 1.4 were not signed off again in it;
 - the correction clamp of `dtp_trim` with one bit changed in its compare (16379 for 16383) survives: it shows only
   when the correction sum is exactly 16380 to 16382, which no stream holds; a stimulus that sits on that value was
   tried and not found;
@@ -294,7 +313,7 @@ of placement and clock tree against release 1.3, the project's checks on its lay
 bench's servo run on the final netlist among them), the DEF comparison with r22's sum (`runs/r22_def.sha256`,
 negative case `def_changed_r1_4`), CI running its bench, and the documents (`doc/spec.rst` Servo channel,
 Revisions and Revision 1.4 ECO, `doc/integration.rst`, `doc/design_review.rst` R21, `doc/verification.rst`).
-Releases 1.0 to 1.3 keep the fault and stay as they are.
+Releases 1.0 to 1.3 keep the fault: their RTL is unchanged.
 
 Open for revision 1.4:
 
@@ -309,8 +328,9 @@ Open for revision 1.4:
 The RTL of release 1.0 is frozen at commit a53ee20 (`doc/spec.rst`, RTL freeze); revision 1.1 is that RTL with
 the patches of `eco/r1_1/`. The block is signed off as release 1.0 (r08, again in r10, r13, r15, r20 and r21), as
 revision 1.1 (r10, again in r13, r15, r20 and r21), as release 1.2 (r15, commit 4f026d1, again in r20 and r21) and as release
-1.3 (r20, commit 7a803ec, and r21, one uninterrupted run at commit 551bb07, which names release 1.3). Later
-commits add checks only: the DEF comparisons of release 1.2 and, after r21, of release 1.3 (passed by hand on
+1.3 (r20, commit 7a803ec, and r21, one uninterrupted run at commit 551bb07, which names release 1.3). With the
+antenna stage, releases 1.0, 1.1 and 1.2 are signed off again in r24 (commit dbcbc18), whose layouts replace the
+earlier ones of those three levels; the RTL is unchanged. Between r21 and r24, commits added checks only: the DEF comparisons of release 1.2 and, after r21, of release 1.3 (passed by hand on
 r21's build), the negative case `clock_slew`, and a four-state check that counts each track's `det_valid` after the second `por_n`
 and simulates netlists with each flip-flop's `Q` 10 ps after its clock (without that delay, Icarus let release
 1.0's final netlist diverge from the RTL; `doc/verification.rst`). Run r16 (`make signoff` at commit c46f2b9 on
@@ -335,8 +355,8 @@ strict antenna check's three cases (`make antenna-cases`), then runs release 1.0
 global placement side by side, each with the constraint, macro, supply, floorplan and scan checks and
 `signoff run --early` on its placed database. Release 1.2's placement is held by its DEF comparison in
 `make signoff`. It needs `patch`, which `.ci/run` installs if it is missing. It passed in a clean clone with an empty HOME
-at commit 804a401 in 31.4 minutes beside two layout runs (28.7 minutes at 72e950c); the later commits change the
-diode stage, which CI does not run, its settings and documents.
+at commit 6e9a9c9 in 32.2 minutes, beside r24's sign-off and check runs; the later commits change documents, run
+records and `runs/signoff.csv` only.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`; `make eco` for release 1.0's ECO stage
 on the routed database; `make r1_1-src`, `r1_1-synth`, `r1_1-cones` and `eco-r1_1` for revision 1.1's patched
@@ -350,8 +370,8 @@ netlist, SPEF, SDC of both modes); `make signoff` for the whole sign-off of the 
 (`signoff-1.0`, `signoff-1.1`, `signoff-1.2`, `signoff-1.3`, then `signoff-1.4`; revision 1.3's flow starts once release 1.0's layout
 is done, and no more than two sign-off runs go at once), each followed by the worst-path report and the project's
 checks on its layout (`own-checks`, `own-checks-1.1`, `own-checks-1.2`, `own-checks-1.3`, `own-checks-1.4`; the
-first three end with the strict antenna check, which fails on those layouts), with
-the DEF comparison of releases 1.0, 1.1 (r10), 1.2 (r15), 1.3 (r20) and revision 1.4 (r22) (`make def-check`); `make scan-check`, `x-check`,
+first three end with the strict antenna check), with
+the DEF comparison of releases 1.0, 1.1, 1.2 (r24), 1.3 (r20) and revision 1.4 (r22) (`make def-check`); `make scan-check`, `x-check`,
 `latency-check`, `bench-netlist`, `reset-report`, `clock-report`, `sram-hold`; `make negative-checks`, which runs
 each of those checks on a bad input; and `make timing-3_place` for the slow corner timing of a stage. Builds go to
 `build/`.
