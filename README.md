@@ -246,6 +246,9 @@ Open:
   again and the list renewed;
 - r24 started from r23's databases before the stage (their DEF sums are r10's and r15's), not from an empty
   build, and was not one `make signoff` of the five layouts: releases 1.3 and 1.4 were not signed off again in it;
+- the stage cost margin in two places, both still met: release 1.0's functional hold at slow fell from +0.154 to
+  +0.097 ns (track 1's SRAM `A_DIN[11]`), and revision 1.2's worst slew is 0.582 ns at track 5's SRAM `A_ADDR[0]`,
+  0.013 ns under its limit; the slew step buffers only pins over the limit;
 - the correction clamp of `dtp_trim` with one bit changed in its compare (16379 for 16383) survives: it shows only
   when the correction sum is exactly 16380 to 16382, which no stream holds; a stimulus that sits on that value was
   tried and not found;
